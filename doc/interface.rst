@@ -1,0 +1,452 @@
+=====================================
+Wave-stencil cascade engine interface
+=====================================
+
+``wse_engine`` has an input stream and an output stream on core_clk and an
+AXI4-Lite register port on axi_clk. You write the settings and START over
+AXI4-Lite, stream the points of each tile in, and receive the updated points
+with the halo columns removed. The computation itself is described in the
+specification (``doc/spec.rst``).
+
+Ports
+=====
+
+The parameter ``STAGES`` (2 to 4, default 3) sets the number of stages built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 833 ps
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - register clock, 1666 ps, rising edges on every other core_clk rising edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - synchronous reset of the core domain, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - axi_clk
+     - synchronous reset of the AXI domain, active low
+   * - ``s_axis_tdata``
+     - in
+     - 48
+     - core_clk
+     - input beat {k[47:32], p(n−1)[31:16], p(n)[15:0]}
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core_clk
+     - input beat valid
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core_clk
+     - 1 on column 127 of every row
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core_clk
+     - input FIFO can take a beat
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - core_clk
+     - output beat {p(n+A−1)[31:16], p(n+A)[15:0]}, A = ACTIVE_S of the tile
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core_clk
+     - output beat valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core_clk
+     - 1 on the last beat of every row, 0 while ``m_axis_tvalid`` is low
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core_clk
+     - output beat accepted
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - axi_clk
+     - write address (bits [1:0] ignored)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - axi_clk
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - axi_clk
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - axi_clk
+     - byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - axi_clk
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - axi_clk
+     - write response, OKAY (0) or SLVERR (2)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - axi_clk
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - axi_clk
+     - read address (bits [1:0] ignored)
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - axi_clk
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - axi_clk
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - axi_clk
+     - read response, always OKAY (0)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - axi_clk
+     - read data handshake
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - test enable of every clock gate, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, unused before scan insertion
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, 0 before scan insertion
+
+Every valid and ready output comes from a flop and is gated with its domain's
+registered reset. No combinational path runs from an input port to an output
+port.
+
+Cycles and edges
+================
+
+Edges are numbered per clock. A transfer on any channel completes at the rising
+edge that ends a cycle in which its valid and ready are both high. When this
+document says that a signal is high "from edge n", it is high in the cycle that
+starts at edge n. Where a rule mixes the two clocks, edges are counted in
+core_clk edges, and every other one of them is also an axi_clk edge.
+
+Input stream
+============
+
+A tile is H rows of 128 points (H is TILE_HEIGHT of its command). You send its
+points row by row, columns 0 to 127, one beat each, with ``s_axis_tlast`` high
+on column 127 and low elsewhere. Tiles follow each other in the order of their
+START writes with no separator, so the first beat after a core reset is row 0,
+column 0 of the first tile.
+
+``s_axis_tready`` is registered. It is high in a cycle when the 8-deep input
+FIFO holds at most 7 points at the start of that cycle, and it does not depend
+on ``s_axis_tvalid``. The FIFO accepts beats whenever it has room, also before
+the START of their tile, and they wait there until the tile runs. Hold
+``s_axis_tdata`` and ``s_axis_tlast`` stable while ``s_axis_tvalid`` is high and
+the beat has not been taken.
+
+The engine counts accepted beats modulo 128 from the core reset. A beat whose
+``s_axis_tlast`` disagrees with that count sets STATUS.TLAST_ERROR and is
+otherwise used as counted, so the count is never realigned by ``s_axis_tlast``.
+The bit reads 1 in every STATUS read sampled 8 or more axi_clk cycles after the
+handshake of that beat, until you clear it.
+
+Output stream
+=============
+
+Each tile with ACTIVE_S = A produces H rows of 128 − 8·A beats, columns 4·A to
+127 − 4·A in order, with ``m_axis_tlast`` high on column 127 − 4·A. Tiles leave
+in the order of their START writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``m_axis_tdata``
+     - Contents
+   * - [31:16]
+     - p(n+A−1) of the point, the output of step A−1 (the input p(n) when A = 1)
+   * - [15:0]
+     - p(n+A), the output of step A
+
+Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata`` and
+``m_axis_tlast`` stable, until the beat is accepted. Only a core reset can
+withdraw a beat (section Resets). ``m_axis_tlast`` is 0 while
+``m_axis_tvalid`` is low, and ``m_axis_tdata`` is not specified then.
+
+The cascade latency, the throughput and the way the testbench measures it are
+given in the specification, section Latency and throughput.
+
+Registers
+=========
+
+The register port uses 8-bit byte addresses and 32-bit data. Bits [1:0] of the
+address are ignored, so each register occupies one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 22 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x5753_4500 + STAGES
+     - [31:0] identifier (0x5753_4503 for STAGES = 3)
+   * - 0x04
+     - CTRL
+     - WO, reads 0
+     -
+     - [0] START, write 1
+   * - 0x08
+     - STATUS
+     - RO and W1C
+     - sticky bits 0
+     - see below
+   * - 0x0C
+     - TILE_HEIGHT
+     - RW
+     - 1
+     - [15:0] rows per tile
+   * - 0x10
+     - ACTIVE_S
+     - RW
+     - STAGES
+     - [2:0] stages used by a tile
+   * - 0x14, 0x18, 0x1C, 0x20, 0x24
+     - COEF0 to COEF4
+     - RW
+     - 0
+     - [15:0] coef_d (signed), [19:16] shift_d
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - Bits
+     - Field
+     - Access
+     - Meaning
+   * - [0]
+     - BUSY
+     - RO
+     - at least one command held
+   * - [1]
+     - QUEUED
+     - RO
+     - two commands held
+   * - [2]
+     - CORE_RESET
+     - RO
+     - the AXI side sees the core in reset
+   * - [8]
+     - START_REJECTED
+     - W1C, sticky
+     - a START was refused
+   * - [9]
+     - TLAST_ERROR
+     - W1C, sticky
+     - an input beat had a wrong ``s_axis_tlast``
+   * - [31:16]
+     - TILES_DONE
+     - RO
+     - tiles whose last beat has left ``m_axis`` since the core reset, modulo 2^16
+
+Unused bits read 0 and ignore writes. Addresses 0x28 to 0xFC are unmapped.
+Reads from them return 0 with OKAY, and writes to them are ignored with OKAY.
+Writes to ID and to the read-only STATUS fields are ignored.
+
+``s_axil_wstrb`` selects bytes in every writable register, and a byte whose
+strobe is 0 is left unchanged. A START needs ``wstrb[0]``, and a W1C clear
+needs ``wstrb[1]``. A CTRL write without ``wstrb[0]`` or with ``wdata[0]`` = 0
+does nothing and gets OKAY.
+
+Register port timing
+--------------------
+
+The write address and write data channels are accepted independently.
+``s_axil_awready`` is high when no address is waiting for its data and no
+response is pending, and ``s_axil_wready`` likewise for data. The write takes
+effect at edge n, the edge that completes the later of the two handshakes (or
+both). ``s_axil_bvalid`` is high from edge n until the B handshake at edge m,
+and ``s_axil_awready`` and ``s_axil_wready`` stay low until edge m and are high
+from edge m. With ``s_axil_bready`` held high, m = n+1 and the next write can
+take effect at edge n+2.
+
+A read samples the register at edge n, the edge that completes the AR
+handshake. ``s_axil_rvalid`` and ``s_axil_rdata`` are high and stable from
+edge n until the R handshake at edge m, and ``s_axil_arready`` is low until
+edge m and high from edge m. Reads and writes are independent channels.
+
+Commands
+========
+
+START is a write to CTRL with ``wstrb[0]`` = 1 and ``wdata[0]`` = 1. It is
+taken, with OKAY, when all of these hold at its write edge:
+
+* a STATUS read sampled at that edge would return CORE_RESET = 0 and QUEUED = 0,
+* TILE_HEIGHT is not 0,
+* ACTIVE_S lies from 1 to STAGES.
+
+Otherwise it is refused with SLVERR and START_REJECTED is set. A taken START
+creates a command that captures TILE_HEIGHT, ACTIVE_S and COEF0 to COEF4 as
+they are at the write edge. The command carries these settings to the end, so
+any register write after the START affects only later commands.
+
+The core holds at most two commands, one running and one queued. A running
+tile stops being held either when a queued command with equal settings follows
+it (at its last input point, specification section Tiles and runs) or when it
+retires after its last beat has left ``m_axis``. BUSY and QUEUED are the AXI
+side's view of the held count. The view is the core's count registered into
+axi_clk, plus a START taken at the previous axi_clk edge, so it may lag the
+core by one axi_clk cycle but never shows fewer commands than the core holds.
+TILES_DONE is updated no later than the held count, so a STATUS read with
+BUSY = 0 includes every finished tile.
+
+To run tiles back to back without a drain, write the next START before the
+running tile's last input point is taken. Because only two commands are held,
+the START after that one is taken only once the queued command has become the
+running one.
+
+Resets
+======
+
+Each reset port is registered once at its port, and the rest of the domain uses
+the registered copy as a synchronous reset. You can assert either reset alone
+or both together. Let F be the first edge of the domain's clock that samples
+its reset low and E the last one. The domain's ready and valid outputs are low
+in every cycle from edge F up to edge E+2, and can be high again from edge
+E+2. The readies of an idle channel (``s_axis_tready``,
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) are high from edge
+E+2, so a beat or request that you offer in the first cycle after the reset is
+taken at edge E+3.
+
+A transfer that completes at edge F is still taken. For a core reset, an input
+beat taken at F is then discarded with the rest of the FIFO. For an AXI reset,
+a write that completes at F takes effect but gets no response, a read that
+completes at F gets no response, and a START taken at F runs.
+
+Hold ``core_rst_n`` low for at least 8 core_clk cycles. A shorter pulse may be
+missed by the AXI side, and the outcome of a START near it is then not
+specified.
+
+The specification, section Resets, lists what each reset clears and keeps. At
+the register port a core reset shows as follows, with F and E the first and
+last core_clk edges that sample ``core_rst_n`` low and w the axi_clk edge at
+which the START takes effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - START edge w
+     - Outcome
+   * - up to F+2
+     - decided by the rules of section Commands, and a taken START is aborted
+       by the reset with the other held commands
+   * - F+3 to F+5
+     - either taken with OKAY and aborted, or refused with SLVERR. It never runs.
+   * - F+6 to E+3
+     - refused with SLVERR, START_REJECTED set
+   * - E+4, E+5
+     - either refused with SLVERR, or taken with OKAY and run
+   * - from E+6
+     - decided by the rules of section Commands
+
+CORE_RESET reads 1 in every STATUS read sampled from edge F+5 to edge E+3 and
+0 from edge E+6. A read that shows CORE_RESET = 1 also shows BUSY = 0,
+QUEUED = 0 and TILES_DONE = 0, and TILES_DONE stays 0 until a tile finishes
+after the reset.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - two writes
+     - never meet, because a write channel takes no new request until the
+       previous response has been accepted
+   * - read and write of one register at one edge
+     - the read returns the value before the write
+   * - W1C clear and a new sticky event at one edge
+     - the event wins and the bit stays 1
+   * - refused START and a clear of START_REJECTED
+     - never meet, because both are writes
+   * - START while QUEUED reads 1
+     - refused with SLVERR, START_REJECTED set, the held commands unchanged
+   * - START while the core retires a tile
+     - decided on the lagging view, so a START can be refused up to one
+       axi_clk cycle after the core has room again. Read STATUS and retry.
+   * - START during a core reset, or in the first cycle after it
+     - see section Resets. A START in the first axi_clk cycle after
+       ``core_rst_n`` rises takes effect at E+1 or E+2 and is refused.
+   * - register writes between START and the start of its tile
+     - do not change that tile, only later commands
+   * - AXI reset with commands held
+     - both commands complete with their captured settings, and TILES_DONE,
+       BUSY and QUEUED keep following the core after the reset. The register
+       file and the sticky bits return to their reset values.
+   * - AXI reset during a write or read
+     - a request with only one of its handshakes done is dropped, and a
+       pending response is not given. A START already taken runs.
+   * - tlast error during an AXI reset
+     - not recorded
+   * - core reset with commands held
+     - both commands are aborted, both FIFOs are emptied and the beats in
+       them are lost, ``m_axis_tvalid`` drops even if the beat was not
+       accepted, and TILES_DONE returns to 0. The register file and the
+       sticky bits are unchanged. Restart the input stream at row 0, column 0
+       of the next tile you START.
+   * - input beats before a START
+     - taken while the FIFO has room and kept in order until their tile runs
+   * - input beat with a wrong ``s_axis_tlast``
+     - TLAST_ERROR is set and the beat is used at its counted position

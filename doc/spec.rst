@@ -1,0 +1,650 @@
+===========================
+Wave-stencil cascade engine
+===========================
+
+Design
+======
+
+The engine ``wse_engine`` advances a 2D acoustic wavefield by up to ``STAGES``
+time steps in one pass over memory. Every point gets
+
+   p(n+1) = 2·p(n) − p(n−1) + k·L(p(n))
+
+where L is an eighth-order cross stencil (radius 4 in x and y, five symmetric
+coefficients) and k is the per-point v²·dt²/h². A tile 128 columns wide streams
+in row by row, one point per core_clk cycle, and passes through ``STAGES``
+identical stages. Each stage computes one time step and hands its result to the
+next, so the memory bandwidth stays at one point in and one point out per
+cycle whatever the number of steps. The scheme of chained row buffers follows
+K. Sano, Y. Hatsuda and S. Yamamoto, *Scalable Streaming-Array of Simple
+Soft-Processors for Stencil Computations with Constant Bandwidth* (IEEE
+Symposium on Field-Programmable Custom Computing Machines), here as a
+fixed-function, fixed-point pipeline. Boundary damping and source injection
+are done outside the engine, between passes.
+
+The block is one flat ASAP7 macro with core_clk at 833 ps (1.2 GHz) and two
+SRAMs (``fakeram7_64x256``, 64 words of 256 bits) in each stage. ``STAGES`` is
+a parameter from 2 to 4 and is 3 by default. The host chooses at run time how
+many stages a tile uses (ACTIVE_S). The ports, the registers and the outcome of
+every request are given in the interface document (``doc/interface.rst``).
+
+Units
+-----
+
+Every module has its own file in ``rtl/`` and the flow finds objects by the
+instance names below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Module
+     - Role
+   * - ``u_stream_in``
+     - ``wse_stream_in``
+     - input FIFO (8 deep), ``s_axis_tready``, tlast check against the column count
+   * - ``u_stall``
+     - ``wse_stall_ctrl``
+     - global enable decision, its root flop and copies
+   * - ``u_tile``
+     - ``wse_tile_ctrl``
+     - commands (one running, one queued), follow and drain, held count, TILES_DONE
+   * - ``u_regs``
+     - ``wse_axil_regs``
+     - AXI4-Lite slave and register file on axi_clk
+   * - ``g_stage[s].u_stage``
+     - ``wse_stage``
+     - one time step. It contains ``u_rowbuf`` (``wse_rowbuf_ctrl``),
+       ``u_window`` (``wse_window``), ``u_arith`` (``wse_arith``) and the SRAM
+       wrappers ``u_sram_even`` and ``u_sram_odd`` (``wse_sram_64x256``, each
+       with the macro as ``u_macro``)
+   * - ``u_halo``
+     - ``wse_halo_trim``
+     - selects stage ACTIVE_S, trims the halo, pushes output points
+   * - ``u_stream_out``
+     - ``wse_stream_out``
+     - output FIFO (8 deep) and ``m_axis_*``
+
+Clock gates use ``wse_clock_gate``, a wrapper of the kit cell
+``ICGx1_ASAP7_75t_L``. Its test enable is ``scan_en`` everywhere.
+
+Data flow
+=========
+
+Stage 1 takes points from the input FIFO, and stage s takes the output
+register of stage s−1. A stage receives (k, p(n−1), p(n)) of one point in every
+enabled cycle and emits (k, p(n), p(n+1)), so the next stage sees the new value
+as its p(n) and the old one as its p(n−1).
+
+When a stage takes the point with raster index i (i = row·128 + column,
+counted from the tile start), it computes the point i − 516. In 2D terms that is
+column x−4 of row y−4, and for x < 4 it is column 124+x of row y−5. Each stage
+therefore lags the previous one by 4 rows and 4 columns. Columns are not masked
+at the tile edges, so after A steps the outer 4·A columns on each side are halo
+and only columns 4·A to 127−4·A leave the engine.
+
+Number formats and arithmetic
+=============================
+
+The model, the RTL and the testbench use these formulas bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Quantity
+     - Format
+     - Meaning
+   * - p
+     - 16-bit signed
+     - Q0.15 wavefield value
+   * - k
+     - 16-bit unsigned
+     - Q0.16 factor v²·dt²/h²
+   * - coef_d (d = 0 to 4)
+     - 16-bit signed
+     - coefficient value coef_d·2^−(12+shift_d)
+   * - shift_d
+     - 4-bit unsigned
+     - 0 to 15
+   * - L
+     - 20-bit signed
+     - Q4.15 stencil result
+
+The centre is p0 = p(x, y) and the taps at distance d are p(x−d, y),
+p(x+d, y), p(x, y−d) and p(x, y+d) after row masking. The update is computed in
+these steps, where ``>>>`` is an arithmetic right shift (floor division by a
+power of two).
+
+#. s_0 = p0 sign-extended to 18 bits, and s_d is the exact 18-bit signed sum of
+   the four taps at distance d.
+#. prod_d = coef_d · s_d, 34-bit signed and exact.
+#. t_d = prod_d >>> shift_d, sign-extended to 40 bits.
+#. acc = t_0 + t_1 + t_2 + t_3 + t_4, 40-bit signed. It cannot overflow.
+#. L = sat20((acc + 2^11) >>> 12), where sat20 clamps to [−2^19, 2^19 − 1].
+#. kL = k · L with k unsigned, a 37-bit signed exact product.
+#. term = (kL + 2^15) >>> 16, 21-bit signed.
+#. p(n+1) = sat16(2·p0 − pm1 + term), where sat16 clamps to [−32768, 32767] and
+   pm1 is p(n−1) at (x, y).
+
+Both roundings add one half and then floor, so an exact half always rounds
+towards plus infinity (−1.5 becomes −1).
+
+The tests use the eighth-order 2D Laplacian below. With this set the magnitude
+of L never exceeds 426,074, so sat20 only acts with larger coefficients, while
+sat16 acts whenever 2·p0 − pm1 + term leaves the 16-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Value
+     - coef_d
+     - shift_d
+   * - 0
+     - −5.694444
+     - −23324
+     - 0
+   * - 1
+     - 1.6
+     - 26214
+     - 2
+   * - 2
+     - −0.2
+     - −26214
+     - 5
+   * - 3
+     - 0.0253968
+     - 26631
+     - 8
+   * - 4
+     - −0.0017857
+     - −14980
+     - 11
+
+Row buffer
+==========
+
+Each stage keeps its last rows in a pair of SRAMs that share address and
+controls. Word c holds column 2c in the even SRAM (``u_sram_even``) and column
+2c+1 in the odd SRAM (``u_sram_odd``), so one access moves 512 bits. While
+row y enters, the 256 bits of one column are laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - [127:0]
+     - p(n) of rows y−8 to y−1, row y−8 in [15:0] and row y−1 in [127:112]
+   * - [191:128]
+     - p(n−1) of rows y−4 to y−1, row y−4 in [143:128]
+   * - [255:192]
+     - k of rows y−4 to y−1, row y−4 in [207:192]
+
+Every SRAM access happens in an enabled cycle. Counting the stage's own input
+column x from 0 to 127, even columns read and odd columns write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column x
+     - Access
+   * - 2c−2 (c = 1 to 63), and 126 for word 0 of the next row
+     - read word c
+   * - 2c+3 (c = 0 to 62), and 1 of the next row for word 63
+     - write word c
+
+Word c is therefore rewritten five columns after it was read, and the read
+between the two writes (column 2c+2) fetches word c+2. Word 63 is written at
+column 1 of the next row, long before it is read again at column 124.
+
+The read data pass through four registers on their way to the window.
+
+* The 512-bit capture register sits at the SRAM pins and loads on the edge
+  after each read, whether or not that cycle is enabled. Its clock gate takes a
+  registered "read last cycle" flag instead of the enable, because the SRAM
+  output becomes unknown after any cycle without an access.
+* The odd column's 256 bits are copied into a hold register when the even
+  column is consumed. A stall can let the next read overwrite the capture
+  register before the odd column is used.
+* The even column's new word (rows shifted down by one, the new point added)
+  waits in a 256-bit staging register.
+* Both halves load the 512-bit write-word register together at the end of the
+  odd column, and the word is written at column 2c+3.
+
+The SRAM model ``sim/fakeram7_64x256.sv`` overwrites the addressed word on a
+write and returns the old word during that cycle. Its output is unknown in
+every cycle that follows a cycle without an access. The kit ships the macro
+only as an empty stub, and its other models OR new data into the old word,
+which would corrupt every row from the second on.
+
+Window and row masking
+======================
+
+The vertical taps of centre column x−4 come from the column vector presented
+at column x−4 (rows y−8 to y−1 from the SRAM and the new point of row y),
+delayed by four enabled cycles. The horizontal taps come from a 9-deep shift
+register of row y−4, and p(n−1) and k of the centre are delayed alike. The
+window register (the 17 p values, pm1, k and the position flags) loads at the
+end of the enabled cycle in which column x arrives.
+
+Let yc be the centre's row in its own tile. The vertical tap at distance dy
+(dy = −4 to 4, dy ≠ 0) is forced to zero when yc + dy < 0 or yc + dy > H−1.
+Horizontal taps and the centre are never masked. Within a run all tiles have
+the same H, rows before the run's first tile count as negative rows, and rows
+after the run's last tile count as rows H and above of that tile. Row positions
+are signed and at least 18 bits wide, because at H = 65535 the test
+yc + dy > H−1 reaches 65538 and the stage positions run 4·STAGES rows and more
+beyond the tile.
+
+Arithmetic pipeline
+===================
+
+The update takes 11 enabled cycles from the window register to the output
+register in every stage, with the window register loaded at the end of cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 1, 2
+     - pre-add the taps in pairs, then in quads (18-bit s_d)
+   * - 3
+     - five 16 × 18 products as radix-4 Booth partial products, compressed to a
+       registered carry-save pair
+   * - 4
+     - final add of each product (34 bits)
+   * - 5
+     - shift each product by shift_d
+   * - 6
+     - sum of the five terms (40 bits)
+   * - 7
+     - L = sat20 rounding
+   * - 8
+     - k·L (17 × 20 bits) as a registered carry-save pair
+   * - 9
+     - final add of k·L
+   * - 10
+     - term and p(n+1) = sat16(...)
+   * - 11
+     - output register {k, p0, p(n+1)} and the flags (output point, row last, tile last)
+
+The multipliers are written as Booth encoders and carry-save trees, not with
+the ``*`` operator. A stage's pipeline depth is P = 12. The point whose input
+the stage takes in enabled cycle t appears in its output register in enabled
+cycle t+12, counting enabled cycles only.
+
+Stall and enable
+================
+
+One global enable advances every stage, every row-buffer schedule and every
+window. A cycle in which it is high is an enabled cycle. The decision for cycle
+t is made in cycle t−1 and registered at the end of t−1 into a root flop and
+into parallel copy flops with the same D input. The copies drive the clock-gate
+enables, the D-side enables of control state and the SRAM controls of their
+region.
+
+The enable for cycle t is high when both conditions hold in cycle t−1.
+
+* The input FIFO holds a point that has not already been granted
+  (count(t−1) ≥ 1 + en(t−1)), or the engine is draining.
+* The output FIFO has room for every push that may already be in flight plus
+  one (free(t−1) ≥ 1 + en(t−1)).
+
+Counting the granted points lets the input FIFO empty exactly at the end of a
+tile, so a gap in ``s_axis_tvalid`` before the last points of a tile never
+stalls the engine for good. ``m_axis_tready`` reaches only the read side of the
+output FIFO.
+
+Every datapath flop has no reset and sits behind a clock gate, about 32 flops
+to a gate, whose enable is one of the copies. Control state (schedules,
+positions, valid flags, FIFO pointers, command state) runs on the free-running
+clock with a D-side enable and a synchronous reset, so a reset reaches it
+during a stall and in a stage that is switched off. The copies and each stage's
+coefficient and shift shadow registers carry ``(* keep *)`` because synthesis
+would otherwise merge registers with equal inputs. In the signed-off netlist no
+copy or shadow flop may drive more than 48 sinks (scan input included), and
+the RTL keeps each copy at 40 or fewer to leave room for the scan stitch and
+for repair.
+
+Tiles and runs
+==============
+
+A tile is 128 columns wide and H rows high (TILE_HEIGHT, 1 to 65535). Writing
+START creates a command that captures TILE_HEIGHT, ACTIVE_S, the coefficients
+and the shifts as they are at that moment. The core holds at most two commands,
+one running and one queued, and each stage loads its shadow registers from the
+running command when a run starts.
+
+A run is a sequence of tiles with equal captured settings that follow each
+other without a gap. The decision is made in the cycle in which the pipeline
+takes the last input point (row H−1, column 127) of the running tile.
+
+* If a command is queued then and its settings equal the running tile's, it
+  becomes the running tile, and its first point is taken in the next enabled
+  cycle. Every stage receives one credit, which it spends when its centre
+  passes the last point of the tile and continues at row 0.
+* Otherwise the engine drains. The pipeline keeps advancing with zero input
+  points for 524·A enabled cycles, until the tile's last output point has been
+  pushed into the output FIFO. Once the last beat has left ``m_axis`` the
+  command retires, and a queued command, if any, starts a new run. The number
+  of idle cycles between two runs is not specified.
+
+Draining whenever the settings change keeps one coefficient set in the
+pipeline at a time. Stages beyond ACTIVE_S keep their datapath clock gates
+closed and their control state held for the whole run.
+
+Resets
+======
+
+Each domain has its own synchronous reset, registered once at the port
+(``core_rst_q``, ``axi_rst_q``). A reset of one domain alone has the effects
+below. The timing at the pins is in the interface document, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - core_rst_n
+     - running and queued commands, both FIFOs, TILES_DONE, the input column
+       count and all other core state
+     - the register file and the sticky STATUS bits
+   * - axi_rst_n
+     - the register file (to its reset values), the sticky STATUS bits and the
+       AXI4-Lite channel state
+     - running and queued commands, which complete with their own captured
+       settings, the FIFOs and TILES_DONE
+
+Latency and throughput
+======================
+
+Let a be the cycle in which the first input beat is accepted, with an empty
+engine and an empty input FIFO, ``s_axis_tvalid`` held high from that beat on
+and ``m_axis_tready`` held high. The cascade latency is the number of cycles
+from a to the cycle in which the first output beat (row 0, column 4·A) is
+offered.
+
+#. The beat is written into the input FIFO at the end of cycle a. The enable
+   decision sees it in cycle a+1, so stage 1 takes raster index 0 in cycle a+2.
+#. A stage shows point j in its output register 516 + 12 = 528 cycles after it
+   takes input j, and the next stage takes that register as its input j in the
+   same cycle. Stage A therefore shows point j in cycle a + 2 + j + 528·A.
+#. The first output point is j = 4·A. It is pushed into the output FIFO at the
+   end of cycle a + 2 + 532·A and offered from the next cycle.
+
+The first output beat is thus offered in cycle a + 532·A + 3, which is
+A·(4·128 + 4 + P) + 4·A + 3 with P = 12. The latency does not depend on
+STAGES.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STAGES
+     - ACTIVE_S = 1
+     - ACTIVE_S = 2
+     - ACTIVE_S = 3
+     - ACTIVE_S = 4
+   * - 2
+     - 535
+     - 1067
+     -
+     -
+   * - 3
+     - 535
+     - 1067
+     - 1599
+     -
+   * - 4
+     - 535
+     - 1067
+     - 1599
+     - 2131
+
+With the input always valid and the output always ready, the tiles of a run
+follow each other without a lost cycle. One output row of 128 − 8·A beats
+leaves every 128 cycles, and each beat carries A point updates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ACTIVE_S
+     - Beats per row
+     - Point updates per cycle
+   * - 1
+     - 120
+     - 0.9375
+   * - 2
+     - 112
+     - 1.75
+   * - 3
+     - 104
+     - 2.4375
+   * - 4
+     - 96
+     - 3.0
+
+The testbench measures the figure as A × (output beats of rows r0 to r1−1),
+divided by the cycles from the first beat of row r0 to the first beat of row
+r1, where r0 is the first and r1 the last output row of the run. Every lost
+cycle inside that window lowers it, which a measurement from the first to the
+last beat would hide.
+
+Floorplan
+=========
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - SRAM, 33.25 × 46.8 µm
+     - 1,556 µm²
+   * - six SRAMs (STAGES = 3)
+     - 9,336 µm²
+   * - standard cells, 51,000 × 0.17 µm² (estimate)
+     - 8,700 µm²
+   * - core at 54% utilization
+     - about 33,400 µm²
+
+The core is sized at 54% utilization counting the cells and the SRAMs. With a
+width-to-height ratio of 1.6:1 the height is √(33,400 / 1.6) = 144.5 µm, so
+the core is about 231 × 145 µm. The cell estimate includes about 3,200 hold buffers (two on each
+of the 264 inputs of each SRAM, see Clocks and scan). Once the first synthesis
+has given the cell count, ``STAGES`` is set to the value whose count lies
+nearest 51,000 and the outline is frozen.
+
+Placement
+---------
+
+The core is cut into three stage columns of about 77 µm from west to east,
+following the stream. In each column the two SRAMs of the stage stand one
+above the other against the north edge, at the east side of the column, with
+their pins facing west into the stage logic. The lower SRAM is mirrored (MX)
+and the upper one is not (R0), so the two read-data windows (256 pins each in
+12.3 µm of M4) meet at the middle of the stack. The capture, window and
+write-word registers are placed beside these windows, and the arithmetic lies
+west and south of them. Each stage's output register sits at the column's
+south-east corner, and the 48-bit stage bus passes below the stack into the
+next column.
+
+The stack is 2 × 46.8 + 2.04 = 95.6 µm tall, which leaves a south band of
+about 49 µm. It holds the stall root, the tile control, the AXI4-Lite block in
+the middle third and the output FIFO in the south-east corner beside the
+stream-out pins. The input FIFO sits at the west edge.
+
+Every SRAM signal pin must lie on an M4 track. The M4 tracks run at
+y = 0.012 + 0.048·n µm and the macro's pin centres are 0.060 + 0.048·n µm from
+its origin, so an R0 SRAM needs its origin on a multiple of 0.048 µm and an MX
+SRAM needs it 0.024 µm off that grid. The macro is 975 pitches tall, so the gap
+between the two SRAMs of a stack must be 0.024 µm plus a whole number of
+pitches. The smallest such gap of at least 2 µm is 2.040 µm.
+
+Every SRAM has a 2 µm halo and a placement blockage over the first 2 µm of its
+pin channel. Every row beside an SRAM keeps a tap cell within 30 µm. Rows
+shorter than 14 µm beside a macro get no taps, so the floorplan avoids them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - ``core_clk``
+     - south, first pin from the south-west corner, ``core_rst_n`` beside it
+   * - ``axi_clk``, ``axi_rst_n``
+     - south, beside the AXI4-Lite pins
+   * - ``s_axil_*``
+     - south, middle third
+   * - ``scan_*``
+     - south
+   * - ``s_axis_*``
+     - west
+   * - ``m_axis_*``
+     - east, below the third SRAM stack
+
+Signals route on M2 to M7. M8 and M9 carry the supplies.
+
+Clocks and scan
+===============
+
+``core_clk`` enters at the south-west corner, where the chip-level spine taps
+in. Its tree runs east along the south band and up into each stage column on
+M5 and M6. At the SS corner the insertion delay must stay within 350 ps and
+the skew within 80 ps, counted over every sink with the SRAM clock pins
+included.
+
+The SRAM clock pins are left off the tree during CTS and connected after it, at
+most 20 ps ahead of their stage's flops, so the rest of the tree keeps about
+60 ps of skew. The SRAM hold time of 50 ps (estimate, typical-only model, the
+same at every corner) is then met with about two hold buffers on each SRAM
+input, placed beside the write windows.
+
+``axi_clk`` is derived from core_clk by two outside the block, so its rising
+edges coincide with every other core_clk edge. It enters on the south edge and
+has its own tree with an insertion delay within 420 ps. Its latency at the
+crossing registers is balanced to core_clk's within the skew budget, so the
+paths between the clocks need no bulk hold buffering. These paths are ordinary
+single-cycle paths and are timed. No clock is asynchronous, so the block has no
+synchronizer.
+
+The AXI side sends a START as a pulse of one axi_clk cycle, and the core
+detects its rising edge. The previous-value flop keeps loading during a core
+reset, so a pulse that spans the end of the reset is not taken. The core sends
+a tlast error as a pulse of two core_clk cycles and the held count, the
+out-of-reset state and TILES_DONE as levels.
+
+In shift mode both clocks run at 5 ns and ``scan_en`` holds every clock gate
+open. Eight scan chains stitch every flop, ordered by placement and balanced
+to within one flop. ``scan_in`` and ``scan_out`` are declared in the RTL
+(``scan_out`` tied to zero) and connected by the scan-insertion step.
+
+Power grid and IR drop
+======================
+
+The cell rails follow the rows on M1 and M2. Straps on M5 and M6 cross the
+core and the SRAMs and reach the SRAM supply pins on M4. Straps on M8 and M9
+carry VDD and VSS as block pins.
+
+The static drop must stay within 3% of the supply on each rail. This is the
+block's own share, from the M9 feed points down to the cell rails, because the
+drop above M9 belongs to the chip level. Each SRAM counts 3.5 mW (estimate,
+typical-only model). The drop is analysed from point sources on M9 at an
+assumed bump grid rather than from whole M9 pins, so the spread along the M9
+straps is included. Measured from the die's lower-left corner, VDD is fed at
+(25 + 50·i, 25 + 50·j) µm and VSS at (50 + 50·i, 50 + 50·j) µm, for every grid
+point that falls inside the core. Each source is placed on the nearest M9 strap
+of its net.
+
+Timing budgets at SS
+====================
+
+Setup is checked at the SS corner (0.63 V, 100 °C) with 25 ps of uncertainty
+and 5% derating on cells and nets, and hold also at FF with 8 ps. The
+typical-only SRAM model is derated by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Path
+     - Budget
+   * - SRAM read to capture register
+     - 218 ps access + 10% = 240 ps (estimate), capture register at the pins
+       and no logic on the path
+   * - write word, address and controls to SRAM
+     - 833 − 25 − 55 (setup 50 ps + 10%) − 20 (early SRAM clock) = 733 ps for
+       clock-to-output and wire
+   * - enable copy to clock-gate enable
+     - one cycle, each copy placed within its region
+   * - multiplier cycle, shift-and-sum cycle
+     - about 600 ps of logic after uncertainty, flop overhead and derating,
+       about 8 to 10 levels of simple gates
+   * - axi_clk to core_clk and back
+     - one core_clk period
+   * - ``s_axis_*`` in and out
+     - 375 ps outside, so 833 − 375 − 25 = 433 ps inside
+   * - ``m_axis_*`` in and out
+     - 330 ps outside, so 478 ps inside
+   * - ``s_axil_*`` in and out
+     - 830 ps outside of 1666 ps, so 811 ps inside
+
+Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. Port
+budgets count from the mean clock arrival at the registers. Every output port
+comes from a flop and every input port goes to one, so no path runs from an
+input port to an output port. No multicycle path is planned, and any timing
+exception must carry a written reason.
+
+Reference model
+===============
+
+``model/wse_model.py`` is the bit-exact reference of the arithmetic, the
+masking, the cascade over a run of tiles and the latency formula. It uses the
+Python standard library only. You can print the latency and throughput table,
+or compute the output beats of a case.
+
+.. code-block:: console
+
+   $ python3 model/wse_model.py latency
+   $ python3 model/wse_model.py run tests/cases/golden_settings.hex tests/cases/golden_in.hex
+
+The model's halo columns can differ from the hardware's near the ends of a run,
+because the model reads zero outside the run. No halo column reaches an output.
+
+``tests/gen_cases.py`` writes the golden case of the testbench run
+``+test=golden`` into ``tests/cases/`` (H = 6, ACTIVE_S = 3, two tiles, the
+Laplacian set, with full-scale points that make p(n+1) saturate both ways).
+Every file starts with a comment line that names the generator, and
+``$readmemh`` skips it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Contents
+   * - ``golden_settings.hex``
+     - 32-bit word
+     - H, ACTIVE_S, COEF0 to COEF4 as register values, number of tiles T
+   * - ``golden_in.hex``
+     - input beat
+     - {k, p(n−1), p(n)}, 48 bits, T·H·128 lines
+   * - ``golden_out.hex``
+     - output beat
+     - {tlast, tdata[31:0]}, 33 bits
+
+``python3 -m pytest tests/model`` checks the model against hand-computed
+points, against a plain 2D reference and against the committed golden files.
+It also shows that the checks fail on a wrong rounding and on a changed beat.
