@@ -57,7 +57,7 @@ module wse_arith #(
   logic [119:0] coef_digits;
 
   (* keep *) logic [119:0] coef_shadow;
-  (* keep *) logic [19:0]  shift_shadow;
+  (* keep *) logic [59:0]  shift_shadow;
 
   for (genvar d = 0; d < 5; d++) begin : g_coef_encoder
     wse_booth_encoder #(
@@ -83,18 +83,22 @@ module wse_arith #(
     .q           (coef_shadow)
   );
 
-  wse_gated_register #(
-    .WIDTH  (20),
-    .COPIES (1),
-    .FIRST  (0)
-  ) u_shift_shadow (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .copies      (run_start),
-    .qualifier   (1'b1),
-    .d           (shift),
-    .q           (shift_shadow)
-  );
+  // Hold three copies of the shifts, one for each third of the shifter outputs. A single copy drove up to 76 loads
+  // through the shifters, and each copy has its own clock gate so that synthesis cannot merge the copies.
+  for (genvar part = 0; part < 3; part++) begin : g_shift_shadow
+    wse_gated_register #(
+      .WIDTH  (20),
+      .COPIES (1),
+      .FIRST  (0)
+    ) u_shift_shadow (
+      .clk         (clk),
+      .test_enable (test_enable),
+      .copies      (run_start),
+      .qualifier   (1'b1),
+      .d           (shift),
+      .q           (shift_shadow[20*part +: 20])
+    );
+  end
 
   // Cycle 1: pair sums
   logic [47:0]  point1;
@@ -242,9 +246,17 @@ module wse_arith #(
 
   for (genvar d = 0; d < 5; d++) begin : g_shift
     logic signed [36:0] product;
+    logic signed [36:0] shifted_low;
+    logic signed [36:0] shifted_middle;
+    logic signed [36:0] shifted_high;
 
     assign product             = 37'(signed'(products[34*d +: 34]));
-    assign terms[37*d +: 37]   = product >>> shift_shadow[4*d +: 4];
+    assign shifted_low         = product >>> shift_shadow[4*d +: 4];
+    assign shifted_middle      = product >>> shift_shadow[20+4*d +: 4];
+    assign shifted_high        = product >>> shift_shadow[40+4*d +: 4];
+    assign terms[37*d +: 13]   = shifted_low[12:0];
+    assign terms[37*d+13 +: 12] = shifted_middle[24:13];
+    assign terms[37*d+25 +: 12] = shifted_high[36:25];
   end
 
   assign terms[221:185] = 37'd2048;
