@@ -6,7 +6,7 @@ Wave-stencil cascade engine interface
 AXI4-Lite register port on axi_clk. You write the settings and START over
 AXI4-Lite, stream the points of each tile in, and receive the updated points
 with the halo columns removed. The computation itself is described in the
-specification (``doc/spec.rst``).
+specification (Wave-stencil cascade engine, section Number formats and arithmetic).
 
 Ports
 =====

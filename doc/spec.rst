@@ -26,7 +26,7 @@ The block is one flat ASAP7 macro with core_clk at 833 ps (1.2 GHz) and two
 SRAMs (``fakeram7_64x256``, 64 words of 256 bits) in each stage. ``STAGES`` is
 a parameter from 2 to 4 and is 3 by default. The host chooses at run time how
 many stages a tile uses (ACTIVE_S). The ports, the registers and the outcome of
-every request are given in the interface document (``doc/interface.rst``).
+every request are given in the interface document (Wave-stencil cascade engine interface).
 
 Units
 -----

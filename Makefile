@@ -1,0 +1,82 @@
+# wse_engine physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES := 8
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT)
+
+# The platform sets its own list, so this one must come from the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+	$(if $(VERILOG_FILES),VERILOG_FILES=$(VERILOG_FILES))
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# Run through global placement and hold the result to the gate and to the floorplan targets.
+ci-flow:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) ci-gate PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+
+timing:
+	PLACED_ODB=$(RESULTS)/3_place.odb PLACED_SDC=$(CURDIR)/constraints/wse_engine.func.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# The layout items are checked once, in the functional run.
+ci-gate:
+	MODE=func PLACED_ODB=$(or $(PLACED_ODB),$(RESULTS)/3_place.odb) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_gate.tcl RUN_LOG_NAME_STEM=ci_gate_func
+	MODE=shift PLACED_ODB=$(or $(PLACED_ODB),$(RESULTS)/3_place.odb) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_gate.tcl RUN_LOG_NAME_STEM=ci_gate_shift
+
+check-floorplan:
+	DESIGN_HOME=$(CURDIR) PLACED_ODB=$(or $(PLACED_ODB),$(RESULTS)/3_place.odb) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Break a copy of the globally placed design and of the constraints, then expect both checks to reject it.
+BROKEN := $(WORK_HOME)/broken
+
+broken:
+	mkdir -p $(BROKEN)
+	DESIGN_HOME=$(CURDIR) BROKEN_INPUT=$(RESULTS)/3_3_place_gp.odb BROKEN_OUTPUT=$(BROKEN)/3_place.odb \
+	  BROKEN_CONSTRAINTS=$(BROKEN)/constraints $(OPENROAD) scripts/break_layout.tcl
+
+check-floorplan-fails: broken
+	if DESIGN_HOME=$(CURDIR) PLACED_ODB=$(BROKEN)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-fails: the broken floorplan passed"; exit 1; \
+	else \
+	  echo "check-floorplan-fails: the broken floorplan was rejected as expected"; \
+	fi
+
+ci-gate-fails: broken
+	if MODE=func PLACED_ODB=$(BROKEN)/3_place.odb CONSTRAINTS=$(BROKEN)/constraints \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_gate.tcl RUN_LOG_NAME_STEM=ci_gate_broken; then \
+	  echo "ci-gate-fails: the broken design passed"; exit 1; \
+	else \
+	  echo "ci-gate-fails: the broken design was rejected as expected"; \
+	fi
+
+# The viewer needs a display, so it runs under a virtual X server. Eight colours keep the picture small.
+picture:
+	PLACED_ODB=$(or $(PLACED_ODB),$(RESULTS)/3_place.odb) PICTURE=$(WORK_HOME)/wse_engine_placed_full.png \
+	  xvfb-run -a openroad -no_init -no_splash -gui scripts/layout_picture.tcl
+	convert $(WORK_HOME)/wse_engine_placed_full.png -colors 8 $(WORK_HOME)/wse_engine_placed.png
+
+clean:
+	rm -rf $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/wse_engine/$(FLOW_VARIANT) \
+	  $(WORK_HOME)/objects/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(FLOW_VARIANT)

@@ -1,0 +1,72 @@
+# wse_engine functional mode
+
+# Clocks
+create_clock -name core_clk -period 833 [get_ports core_clk]
+create_clock -name axi_clk -period 1666 [get_ports axi_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold scan_en low so that every flop takes D and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it is used at every corner with twice the usual margin. Both of its checks are
+# made longer, since an early derate below 1 would shorten the hold requirement.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+set axi_arrival [at_mean_arrival axi_clk]
+
+# Stream in
+set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$core_arrival -max 375 $stream_in
+set_input_delay {*}$core_arrival -min 0 $stream_in
+set_output_delay {*}$core_arrival -max 375 [get_ports s_axis_tready]
+set_output_delay {*}$core_arrival -min 0 [get_ports s_axis_tready]
+
+# Stream out
+set stream_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core_arrival -max 330 $stream_out
+set_output_delay {*}$core_arrival -min 0 $stream_out
+set_input_delay {*}$core_arrival -max 330 [get_ports m_axis_tready]
+set_input_delay {*}$core_arrival -min 0 [get_ports m_axis_tready]
+
+# AXI4-Lite
+set axil_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$axi_arrival -max 830 $axil_in
+set_input_delay {*}$axi_arrival -min 0 $axil_in
+set_output_delay {*}$axi_arrival -max 830 $axil_out
+set_output_delay {*}$axi_arrival -min 0 $axil_out
+
+# Resets
+# Each reset comes from a register of its own clock at the integration level and enters exactly one flop at the pin, so
+# half a period is left to the outside.
+set_input_delay {*}$core_arrival -max 416 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
+set_input_delay {*}$axi_arrival -max 833 [get_ports axi_rst_n]
+set_input_delay {*}$axi_arrival -min 0 [get_ports axi_rst_n]
+
+# Scan
+# The chain ports carry no data in this mode, but they are timed at the core clock with half a period outside so that
+# no chain end is left unconstrained.
+set_input_delay {*}$core_arrival -max 416 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_arrival -max 416 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
