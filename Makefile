@@ -80,3 +80,6 @@ picture:
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/wse_engine/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(FLOW_VARIANT)
+
+include scripts/checks.mk
+include tests/tests.mk

@@ -1,0 +1,39 @@
+# Tests and continuous integration
+
+SIGNOFF_CONFIG := signoff/wse_engine.toml
+SIGNOFF_JOBS ?= 4
+RESULTS_BASE := build/flow/results/asap7/wse_engine/base
+
+.PHONY: test model-test unit-test bench signoff-function early ci ci-function ci-layout
+
+# Test the reference model, the SRAM model and one stage alone
+model-test:
+	python3 -m pytest -q tests/model
+
+unit-test:
+	$(MAKE) -C tests/sram_model all
+	$(MAKE) -C tests/stage test mutant
+
+test: model-test unit-test
+
+# Run the bench, coverage and mutants under the sign-off command
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Hold the placed database to the constraints and taps
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_BASE)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+ci-function: test signoff-function check-faults xprop-rtl
+
+ci-layout: ci-flow early
+	$(MAKE) check-floorplan PLACED_ODB=$(RESULTS_BASE)/3_3_place_gp.odb
+
+# Run the function checks beside the flow, since they share no files
+ci:
+	$(MAKE) ci-function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) ci-layout; layout_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat build/ci_function.log; \
+	echo "ci: function checks exit $$function_status, layout checks exit $$layout_status"; \
+	test $$function_status -eq 0 -a $$layout_status -eq 0
