@@ -36,4 +36,6 @@ ci:
 	wait $$function_pid; function_status=$$?; \
 	cat build/ci_function.log; \
 	echo "ci: function checks exit $$function_status, layout checks exit $$layout_status"; \
-	test $$function_status -eq 0 -a $$layout_status -eq 0
+	failed=$$(( (function_status != 0) + (layout_status != 0) )); \
+	echo "ci: $$(( 2 - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
