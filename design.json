@@ -10,6 +10,7 @@
     "rtl/wse_engine.sv",
     "rtl/wse_gated_register.sv",
     "rtl/wse_halo_trim.sv",
+    "rtl/wse_product_shifter.sv",
     "rtl/wse_rowbuf_ctrl.sv",
     "rtl/wse_sram_64x256.sv",
     "rtl/wse_stage.sv",

@@ -29,7 +29,7 @@ check of the sign-off command.
        write word at the end of the odd column, and word c is written at
        column 2c+3.
      - ``tests/stage``, ``+test=golden``, ``+test=workload``
-     - ``tests/stage`` present, bench runs planned
+     - passes (``tests/stage`` and both bench runs)
    * - DR-2
      - A model of the SRAM copied from the kit's other fakeram models ORs each
        write into the old word and corrupts every rewritten row.
@@ -37,7 +37,7 @@ check of the sign-off command.
      - The project's model overwrites, returns the old word during a write and
        drives unknown data after a cycle without an access.
      - ``tests/sram_model`` (which must fail on an OR model), every bench run
-     - planned
+     - passes, and an OR model fails both ``tests/sram_model`` and the bench (sign-off fault ``sram_or_write``)
    * - DR-3
      - With the enable two cycles behind the FIFO count and an input threshold
        of 3, a gap in ``s_axis_tvalid`` before the last two points of a tile
@@ -47,7 +47,7 @@ check of the sign-off command.
      - The stall root counts the points it has granted but the FIFO has not
        yet popped, so the FIFO can empty exactly.
      - ``+test=stalls`` (gaps before the last one, two and three points)
-     - planned
+     - passes
    * - DR-4
      - With settings sampled when a command starts, a COEF write during the
        last row of tile A gives the queued tile B new coefficients without a
@@ -57,7 +57,7 @@ check of the sign-off command.
        from the command, and tiles follow without a gap only when their
        captured settings are equal.
      - ``+test=reg_writes``
-     - planned
+     - passes
    * - DR-5
      - A core reset during an output stall, or in a stage switched off by
        ACTIVE_S, never clocks the control flops behind closed clock gates, so
@@ -66,7 +66,7 @@ check of the sign-off command.
      - Only reset-less datapath flops sit behind the gates. Control state runs
        on the free-running clock with a D-side enable.
      - ``+test=core_reset``, ``scripts/xprop``
-     - planned
+     - passes on the RTL
    * - DR-6
      - An AXI reset during tile A returns the register file to its defaults,
        and the queued tile B then runs with the default height and
@@ -75,7 +75,7 @@ check of the sign-off command.
      - Commands carry their captured settings, so an AXI reset leaves the held
        commands unchanged.
      - ``+test=axi_reset``
-     - planned
+     - passes
    * - DR-7
      - A START pulse that spans the end of a core reset is flagged as dropped
        on the AXI side and still queued by the core, so the host retries and
@@ -85,7 +85,7 @@ check of the sign-off command.
        out-of-reset state, and answers SLVERR when it refuses. The core takes
        only a pulse that begins after its reset has ended.
      - ``+test=start_reset``
-     - planned
+     - passes
    * - DR-8
      - With 80 ps of skew counted over every sink and the SRAM clock pins
        50 ps early, about 30 ps remain for some 400 gated branches, and at FF
@@ -96,7 +96,7 @@ check of the sign-off command.
        write windows.
      - ``scripts/check_clocks``, ``signoff run`` timing (FF hold at the SRAM
        pins)
-     - planned
+     - open, the clock tree is not built yet
    * - DR-9
      - The SRAM is 975 M4 pitches tall, so with an MX and an R0 SRAM abutted
        or 2 µm apart, all 521 signal pins of one of them lie half a pitch off
@@ -105,7 +105,7 @@ check of the sign-off command.
      - The two origins differ by 0.024 µm plus whole pitches, which gives a
        gap of 2.040 µm.
      - ``scripts/check_floorplan``, global route without pin-access errors
-     - planned
+     - ``scripts/check_floorplan`` passes on the placed design (run 02d), global route not run yet
    * - DR-10
      - Measured from the first to the last output beat, an 8-row tile scores
        2.496 point updates per cycle and hides a 20-cycle bubble.
@@ -113,7 +113,7 @@ check of the sign-off command.
      - The figure counts the beats of rows r0 to r1−1 over the cycles between
        the first beats of rows r0 and r1.
      - ``+test=workload``, ``+test=bubble``
-     - planned
+     - passes (2.4375, and 2.4364 with the bubble)
    * - DR-11
      - The latency was counted from input point (0, 0), which never reaches
        the output, and included an input FIFO term that was not a constant.
@@ -121,7 +121,7 @@ check of the sign-off command.
      - The latency runs from the first accepted beat to the first output beat
        with an empty input FIFO, and P is given as a number.
      - ``+test=active_s``, ``tests/model``
-     - ``tests/model`` passes, bench run planned
+     - passes (535, 1067 and 1599 cycles)
    * - DR-12
      - With the follow decision taken when a tile starts, the START of the
        tile after a one-row tile can only be written once that row has begun,
@@ -129,21 +129,21 @@ check of the sign-off command.
      - minor
      - The decision is made when the last input point of the tile is taken.
      - ``+test=heights`` (back-to-back tiles of 1 and 2 rows)
-     - planned
+     - passes
    * - DR-13
      - At H = 65535 the mask test row + d > H−1 reaches 65538, which wraps in
        16 bits and unmasks taps below the tile.
      - minor
      - Row positions are signed and 18 bits wide.
-     - ``tests/model``, ``tests/stage`` (forced positions at H = 65535)
-     - ``tests/model`` passes, ``tests/stage`` present
+     - ``tests/model``, ``tests/stage`` (one full tile of 65535 rows)
+     - passes
    * - DR-14
      - The output FIFO storage has no reset, so ``m_axis_tlast`` reads unknown
        from the empty head after reset.
      - minor
      - ``m_axis_tlast`` is qualified with ``m_axis_tvalid``.
      - ``scripts/xprop``
-     - planned
+     - passes on the RTL and on the synthesised netlist
    * - DR-15
      - Yosys merges registers with equal inputs, which leaves one enable flop
        on about 400 gates, and the scan stitch adds SI to the same net.
@@ -152,7 +152,7 @@ check of the sign-off command.
        sinks per copy.
      - ``scripts/check_fanout`` on the scan-inserted and final netlists, SI
        counted
-     - planned
+     - open, the shift shadows drove 61 to 76 sinks in run 02d and are split into three copies since then
    * - DR-16
      - A small axi_clk tree near 100 ps against core_clk near 300 ps at the
        crossing registers needs about 115 ps of hold padding at FF on 120 to
@@ -162,7 +162,7 @@ check of the sign-off command.
        core_clk.
      - ``scripts/check_clocks`` (skew between the clocks), ``signoff run``
        timing (FF hold)
-     - planned
+     - open, the clock tree is not built yet
    * - DR-17
      - Feeding each rail over whole M9 pins leaves out the drop along M9 from
        the bumps, 1.3 to 2.7% of the supply.
@@ -170,4 +170,4 @@ check of the sign-off command.
      - Point sources on M9 at the bump grid stated in the specification,
        section Power grid and IR drop.
      - ``signoff run`` ir
-     - planned
+     - open, not run yet

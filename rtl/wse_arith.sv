@@ -58,6 +58,7 @@ module wse_arith #(
 
   (* keep *) logic [119:0] coef_shadow;
   (* keep *) logic [59:0]  shift_shadow;
+  (* keep *) logic [59:0]  shift_shadow_n;
 
   for (genvar d = 0; d < 5; d++) begin : g_coef_encoder
     wse_booth_encoder #(
@@ -83,8 +84,9 @@ module wse_arith #(
     .q           (coef_shadow)
   );
 
-  // Hold three copies of the shifts, one for each third of the shifter outputs. A single copy drove up to 76 loads
-  // through the shifters, and each copy has its own clock gate so that synthesis cannot merge the copies.
+  // Hold three copies of the shifts and of their complements, one pair for each third of the shifter outputs. A single
+  // copy drove up to 76 loads through the shifters. Each copy has its own clock gate so that synthesis cannot merge
+  // the copies.
   for (genvar part = 0; part < 3; part++) begin : g_shift_shadow
     wse_gated_register #(
       .WIDTH  (20),
@@ -97,6 +99,19 @@ module wse_arith #(
       .qualifier   (1'b1),
       .d           (shift),
       .q           (shift_shadow[20*part +: 20])
+    );
+
+    wse_gated_register #(
+      .WIDTH  (20),
+      .COPIES (1),
+      .FIRST  (0)
+    ) u_shift_shadow_n (
+      .clk         (clk),
+      .test_enable (test_enable),
+      .copies      (run_start),
+      .qualifier   (1'b1),
+      .d           (~shift),
+      .q           (shift_shadow_n[20*part +: 20])
     );
   end
 
@@ -245,18 +260,39 @@ module wse_arith #(
   logic [36:0]  term_carry;
 
   for (genvar d = 0; d < 5; d++) begin : g_shift
-    logic signed [36:0] product;
-    logic signed [36:0] shifted_low;
-    logic signed [36:0] shifted_middle;
-    logic signed [36:0] shifted_high;
+    logic [36:0] product;
 
-    assign product             = 37'(signed'(products[34*d +: 34]));
-    assign shifted_low         = product >>> shift_shadow[4*d +: 4];
-    assign shifted_middle      = product >>> shift_shadow[20+4*d +: 4];
-    assign shifted_high        = product >>> shift_shadow[40+4*d +: 4];
-    assign terms[37*d +: 13]   = shifted_low[12:0];
-    assign terms[37*d+13 +: 12] = shifted_middle[24:13];
-    assign terms[37*d+25 +: 12] = shifted_high[36:25];
+    assign product = 37'(signed'(products[34*d +: 34]));
+
+    wse_product_shifter #(
+      .LOW  (0),
+      .HIGH (12)
+    ) u_low (
+      .product  (product),
+      .amount   (shift_shadow[4*d +: 4]),
+      .amount_n (shift_shadow_n[4*d +: 4]),
+      .shifted  (terms[37*d +: 13])
+    );
+
+    wse_product_shifter #(
+      .LOW  (13),
+      .HIGH (24)
+    ) u_middle (
+      .product  (product),
+      .amount   (shift_shadow[20+4*d +: 4]),
+      .amount_n (shift_shadow_n[20+4*d +: 4]),
+      .shifted  (terms[37*d+13 +: 12])
+    );
+
+    wse_product_shifter #(
+      .LOW  (25),
+      .HIGH (36)
+    ) u_high (
+      .product  (product),
+      .amount   (shift_shadow[40+4*d +: 4]),
+      .amount_n (shift_shadow_n[40+4*d +: 4]),
+      .shifted  (terms[37*d+25 +: 12])
+    );
   end
 
   assign terms[221:185] = 37'd2048;

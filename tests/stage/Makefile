@@ -2,7 +2,7 @@
 
 ROOT    := $(abspath ../..)
 BUILD   := $(ROOT)/build/rtl_stage/stage
-UNITS   := stage rowbuf_ctrl window arith booth_multiplier booth_encoder carry_save_tree gated_register clock_gate sram_64x256
+UNITS   := stage rowbuf_ctrl window arith product_shifter booth_multiplier booth_encoder carry_save_tree gated_register clock_gate sram_64x256
 RTL     := $(foreach unit,$(UNITS),$(ROOT)/rtl/wse_$(unit).sv)
 SOURCES := $(RTL) $(ROOT)/sim/fakeram7_64x256.sv $(ROOT)/sim/ICGx1_ASAP7_75t_L.sv
 BENCH   := tb_wse_stage.sv
