@@ -67,3 +67,32 @@ on the same flops (61 to 76 sinks against 48), and commit b7cbbd3 splits each sh
 The floorplan check, the CI gate (both modes) and ``signoff run --early`` passed on this database, and both checks
 rejected the broken copy made by ``make broken``. Hold is left to the repair after the clock tree. The scan chains
 mix core_clk and axi_clk flops and have no lockup latches, which the shift-mode hold repair must cover.
+
+Run 02e: placement of commit 0431ab3
+====================================
+
+After the shift shadows were split and the product shifters were given registered selects of both polarities, the
+committed RTL was placed again (``make place timing FLOW_VARIANT=shiftfix``, 4 threads). The core is
+236.736 x 147.960 um inside a 241.056 x 152.280 um die, at 54.03% and 1.600.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 02d
+     - run 02e
+   * - cells after synthesis (SRAMs included)
+     - 56,775
+     - 56,177
+   * - setup WNS, TNS at SS
+     - +26.9 ps, 0
+     - +48.1 ps, 0
+   * - worst shadow or enable-copy fanout
+     - 76 (FAIL)
+     - 25 (PASS)
+   * - SLVT share
+     - 5.6%
+     - 6.2%
+
+The worst paths are now the chain ends into ``scan_out`` (48.1 and 60.3 ps, one cell deep) and the stage-2 to
+stage-3 pre-add of the arithmetic (90.3 ps, 11 cells). The shifter paths left the list.

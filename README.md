@@ -8,8 +8,8 @@ to three time steps at constant memory bandwidth. Settings and tile commands arr
 
 ![placed wse_engine](runs/placed.png)
 
-The picture is the placed design of run 02 (three stage columns, west to east, each with its SRAM stack at the north
-edge).
+The picture is the placed design of run 02e (three stage columns, west to east, each with its SRAM stack at the
+north edge).
 
 ## Status
 
@@ -18,17 +18,18 @@ place. Clock tree, routing, GDS and the full sign-off run are open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk period, placed setup at SS | 833 ps, WNS >= 0 | WNS +26.9 ps, TNS 0 | run 02, working tree before 28e0cc8 |
-| sustained updates per cycle (bench) | >= 2.4375 | 2.4375 | `signoff --only bench`, 76bc6b5 |
-| cascade latency, ACTIVE_S = 1, 2, 3 | 532·A + 3 cycles | 535, 1067, 1599 | bench run `active_s`, 76bc6b5 |
-| arithmetic latency per stage | 11 enabled cycles, equal in every stage | 11 | `tests/stage`, 76bc6b5 |
-| cells (STAGES = 3) | about 51,000 | 56,775 after synthesis | run 01, working tree before 28e0cc8 |
-| starting utilisation, outline | 54%, 1.6:1 | 53.9%, 236.304 x 147.690 um core | run 02 |
-| SLVT share | <= 32% of cells | 5.6% placed | run 02 |
-| enable and shadow fanout | <= 48 sinks | 76 on the shift shadows (fixed in b7cbbd3, not yet re-measured) | run 02 |
-| coverage, lines and branches | >= 90% | 100%, 100% | `signoff --only coverage`, 76bc6b5 |
-| mutants caught | >= 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, 76bc6b5 |
-| clock insertion and skew | 350 ps (axi_clk 420 ps), 80 ps | not measured yet | |
+| core_clk period, placed setup at SS | 833 ps, WNS >= 0 | WNS +48.1 ps, TNS 0 | run 02e, 0431ab3 |
+| sustained updates per cycle (bench) | >= 2.4375 | 2.4375 | `signoff --only bench`, 0431ab3 |
+| cascade latency, ACTIVE_S = 1, 2, 3 | 532·A + 3 cycles | 535, 1067, 1599 | bench run `active_s`, 0431ab3 |
+| arithmetic latency per stage | 11 enabled cycles, equal in every stage | 11 | `tests/stage`, 0431ab3 |
+| cells (STAGES = 3) | about 51,000 | 56,177 after synthesis | run 02e, 0431ab3 |
+| starting utilisation, outline | 54%, 1.6:1 | 54.03%, 1.600, core 236.736 x 147.960 um | run 02e, 0431ab3 |
+| SLVT share | <= 32% of cells | 6.2% placed | run 02e, 0431ab3 |
+| enable and shadow fanout | <= 48 sinks | 25 placed | run 02e, 0431ab3 |
+| coverage, lines and branches | >= 90% | 100%, 100% | `signoff --only coverage`, 0431ab3 |
+| mutants caught | >= 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two survivors in the product shifter) | `signoff --only mutants`, 0431ab3 |
+| clock insertion, core_clk and axi_clk | 350 ps, 420 ps | 423.5 ps (FAIL), 382.1 ps | run 03b, b7cbbd3 RTL |
+| clock skew | 80 ps | 106.3 ps (FAIL) | run 03b, b7cbbd3 RTL |
 | static IR drop | 3% per rail | not measured yet | |
 | DRC, LVS, routing | clean | not run yet | |
 
