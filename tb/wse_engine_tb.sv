@@ -1271,6 +1271,12 @@ module wse_engine_tb;
         previous = p + 16'($signed(random_below(256)) - 128);
         velocity = 16'h8000 | 16'(random_next());
       end
+      // Full-range field, k close to one
+      4: begin
+        p = 16'(random_next());
+        previous = p + 16'($signed(random_below(512)) - 256);
+        velocity = 16'hFFFF - 16'(random_below(256));
+      end
       // Full-range random
       default: begin
         p = 16'(random_next());
@@ -1296,6 +1302,106 @@ module wse_engine_tb;
         gap = gap_length;
       push_beat(make_point(pattern, i / COLUMNS, i % COLUMNS), (i % COLUMNS) == COLUMNS - 1, gap);
     end
+  endfunction
+
+  // Signed coefficient below 2^bits in magnitude
+  function automatic logic [15:0] random_coef(int bits, bit odd = 1'b0);
+    logic [15:0] value;
+    value = 16'(random_below(1 << bits));
+    if (odd)
+      value[0] = 1'b1;
+    return (random_below(2) == 1) ? -value : value;
+  endfunction
+
+  // Small odd coefficients, stage 1 only
+  function automatic settings_t boundary_settings(int height, int shift);
+    settings_t settings;
+    settings.height = 16'(height);
+    settings.active = 3'd1;
+    for (int d = 0; d < 5; d++) begin
+      settings.coef[d] = random_coef(6, 1'b1);
+      settings.shift[d] = 4'(shift);
+    end
+    settings.shift[4] = 4'd0;
+    return settings;
+  endfunction
+
+  logic [47:0] stimulus_grid [MAX_POINTS];
+
+  // Tap sums of one stimulus point, with row masking
+  function automatic logic [4:0][17:0] stimulus_sums(int height, int index);
+    logic [4:0][17:0] sums;
+    int               row;
+    int               column;
+
+    row = index / COLUMNS;
+    column = index % COLUMNS;
+    sums[0] = 18'($signed(stimulus_grid[index][15:0]));
+    for (int d = 1; d <= 4; d++) begin
+      sums[d] = '0;
+      if (column - d >= 0)
+        sums[d] += 18'($signed(stimulus_grid[index - d][15:0]));
+      if (column + d < COLUMNS)
+        sums[d] += 18'($signed(stimulus_grid[index + d][15:0]));
+      if (row - d >= 0)
+        sums[d] += 18'($signed(stimulus_grid[index - d * COLUMNS][15:0]));
+      if (row + d <= height - 1)
+        sums[d] += 18'($signed(stimulus_grid[index + d * COLUMNS][15:0]));
+    end
+    return sums;
+  endfunction
+
+  // Queue a tile whose stage-1 sums sit on a rounding edge of L
+  // The p of each point from row 4 on is solved so that the sum of the point four rows up is 2048 (even
+  // columns) or 2047 (odd columns) modulo 4096, where one LSB of any term moves L. This needs an odd
+  // coefficient 4 with shift 0.
+  function automatic int push_boundary_tile(settings_t settings);
+    int          height;
+    int          points;
+    int          target;
+    int          inverse;
+    int          wanted;
+    int          hits;
+    longint      rest;
+    logic [15:0] p;
+    logic [15:0] previous;
+    logic [15:0] velocity;
+
+    height = int'(settings.height);
+    points = height * COLUMNS;
+    inverse = 0;
+    for (int i = 1; i < 4096; i += 2)
+      if (((int'($signed(settings.coef[4])) * i) & 4095) == 1)
+        inverse = i;
+    if (settings.shift[4] != 0 || inverse == 0)
+      error("rounding edge tile needs an odd coefficient 4 with shift 0");
+
+    // Solve each point against the point four rows up
+    for (int index = 0; index < points; index++) begin
+      p = 16'($signed(random_below(32768)) - 16384);
+      if (index >= 4 * COLUMNS) begin
+        target = index - 4 * COLUMNS;
+
+        // Zero the tap being solved so that the rest leaves it out
+        stimulus_grid[index] = '0;
+        rest = stencil_sum(settings, stimulus_sums(height, target));
+        wanted = int'((longint'(2048 - target % 2) - rest) & 4095);
+        p[11:0] = 12'(wanted * inverse);
+      end
+      previous = p + 16'($signed(random_below(512)) - 256);
+      velocity = 16'hFFFF - 16'(random_below(64));
+      stimulus_grid[index] = {velocity, previous, p};
+    end
+
+    // Count the points that landed on the edge
+    hits = 0;
+    for (int target = 0; target + 4 * COLUMNS < points; target++)
+      if (((stencil_sum(settings, stimulus_sums(height, target)) + (target % 2)) & 4095) == 2048)
+        hits++;
+
+    for (int index = 0; index < points; index++)
+      push_beat(stimulus_grid[index], (index % COLUMNS) == COLUMNS - 1);
+    return hits;
   endfunction
 
   function automatic bit tiles_finished();
@@ -2024,6 +2130,7 @@ module wse_engine_tb;
 
   task automatic test_active_s();
     settings_t settings;
+    int        hits;
 
     for (int active = 1; active <= STAGES; active++) begin
       settings = laplacian(2, active);
@@ -2038,6 +2145,31 @@ module wse_engine_tb;
       push_tile(settings, 3);
       wait_idle();
     end
+
+    // Put stage-1 sums on a rounding edge for every shift of coefficients 0 to 3
+    hits = 0;
+    for (int shift = 0; shift < 16; shift++) begin
+      settings = boundary_settings(8, shift);
+      program_settings(settings);
+      start_expect(RESP_OKAY);
+      hits += push_boundary_tile(settings);
+      wait_idle();
+    end
+    note($sformatf("%0d stage-1 sums placed on a rounding edge of L", hits));
+    if (hits != 16 * 4 * COLUMNS)
+      error($sformatf("%0d stage-1 sums on a rounding edge, expected %0d", hits, 16 * 4 * COLUMNS));
+
+    // Run a long full-range tile with small odd coefficients
+    note("64-row full-range tile, small odd coefficients and shifts, k close to one");
+    settings = boundary_settings(64, 0);
+    settings.active = 3'(STAGES);
+    for (int d = 0; d < 5; d++)
+      settings.shift[d] = 4'(random_below(3));
+    program_settings(settings);
+    start_expect(RESP_OKAY);
+    push_tile(settings, 4);
+    wait_idle();
+
     settings = laplacian(2, 0);
     program_settings(settings);
     start_expect(RESP_SLVERR);
@@ -2096,6 +2228,36 @@ module wse_engine_tb;
     start_expect(RESP_OKAY);
     push_tile(settings, 2);
     wait_idle();
+
+    // Sweep one shift over every coefficient and stage, scaled to keep L in range
+    note("every shift value on every coefficient, every stage");
+    for (int shift = 0; shift < 16; shift++) begin
+      settings = laplacian(2, STAGES);
+      for (int d = 0; d < 5; d++) begin
+        settings.coef[d] = random_coef(minimum(15, shift + 7));
+        settings.shift[d] = 4'(shift);
+      end
+      program_settings(settings);
+      start_expect(RESP_OKAY);
+      push_tile(settings, 0);
+      wait_idle();
+    end
+
+    // Repeat shifts 7 and 15 with coefficient 4 of either sign, so that its products take both signs
+    note("shifts 7 and 15 with coefficient 4 of either sign");
+    for (int trial = 0; trial < 4; trial++) begin
+      settings = laplacian(3, STAGES);
+      for (int d = 0; d < 5; d++) begin
+        settings.coef[d] = random_coef((trial < 2) ? 13 : 15);
+        settings.shift[d] = (trial < 2) ? 4'd7 : 4'd15;
+      end
+      if (settings.coef[4][15] != trial[0])
+        settings.coef[4] = -settings.coef[4];
+      program_settings(settings);
+      start_expect(RESP_OKAY);
+      push_tile(settings, 0);
+      wait_idle();
+    end
 
     note($sformatf("saturated outputs: L high %0d, L low %0d, p high %0d, p low %0d", saturation_count[0],
                    saturation_count[1], saturation_count[2], saturation_count[3]));

@@ -45,6 +45,18 @@ package wse_model_pkg;
     return value;
   endfunction
 
+  // Sum of shifted products before rounding
+  function automatic longint stencil_sum(input settings_t settings, input logic [4:0][17:0] sums);
+    longint accumulator;
+    longint product;
+    accumulator = 0;
+    for (int d = 0; d < 5; d++) begin
+      product = longint'($signed(settings.coef[d])) * longint'($signed(sums[d]));
+      accumulator += product >>> settings.shift[d];
+    end
+    return accumulator;
+  endfunction
+
   // One point update, bit-exact
   // Flags are {p low, p high, L low, L high}.
   function automatic logic [15:0] update_point(
@@ -55,7 +67,6 @@ package wse_model_pkg;
       input logic [15:0]      velocity,
       output logic [3:0]      flags);
     longint accumulator;
-    longint product;
     longint level;
     longint scaled;
     longint term;
@@ -65,12 +76,7 @@ package wse_model_pkg;
     logic   point_high;
     logic   point_low;
 
-    accumulator = 0;
-    for (int d = 0; d < 5; d++) begin
-      product = longint'($signed(settings.coef[d])) * longint'($signed(sums[d]));
-      accumulator += product >>> settings.shift[d];
-    end
-
+    accumulator = stencil_sum(settings, sums);
     level = clamp((accumulator + 2048) >>> 12, 20, level_high, level_low);
 
     scaled = longint'(velocity) * level;
