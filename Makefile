@@ -15,7 +15,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture clean
+.PHONY: synth floorplan place cts route final views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture clean
 
 synth:
 	$(ORFS) synth
@@ -25,6 +25,35 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Each Liberty view is written in a session that loads its own corner only.
+VIEWS := $(CURDIR)/build/views
+
+views:
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  VIEWS_DIR=$(VIEWS) $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/wse_engine.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/wse_engine.spef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/wse_engine.gds
+	cp constraints/wse_engine.func.sdc constraints/wse_engine.shift.sdc $(VIEWS)/
+
+# Rebuild from the sources to GDS, then run sign-off and the project's own checks.
+signoff: clean
+	$(MAKE) final
+	signoff run signoff/wse_engine.toml
+	$(MAKE) -f scripts/checks.mk xprop fanout vt clocks utilisation scan-shift check-faults
 
 # Run through global placement and hold the result to the gate and to the floorplan targets.
 ci-flow:
@@ -72,10 +101,12 @@ ci-gate-fails: broken
 	fi
 
 # The viewer needs a display, so it runs under a virtual X server. Eight colours keep the picture small.
+PICTURE_STEM ?= wse_engine_placed
+
 picture:
-	PLACED_ODB=$(or $(PLACED_ODB),$(RESULTS)/3_place.odb) PICTURE=$(WORK_HOME)/wse_engine_placed_full.png \
+	PLACED_ODB=$(or $(PLACED_ODB),$(RESULTS)/3_place.odb) PICTURE=$(WORK_HOME)/$(PICTURE_STEM)_full.png \
 	  xvfb-run -a openroad -no_init -no_splash -gui scripts/layout_picture.tcl
-	convert $(WORK_HOME)/wse_engine_placed_full.png -colors 8 $(WORK_HOME)/wse_engine_placed.png
+	convert $(WORK_HOME)/$(PICTURE_STEM)_full.png -colors 8 $(WORK_HOME)/$(PICTURE_STEM).png
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/wse_engine/$(FLOW_VARIANT) \

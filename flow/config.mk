@@ -51,5 +51,22 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_HOME)/flow/supply_connect.tcl
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 20
+# A small hold margin covers the step from estimated to extracted parasitics.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# An LVT tree came to about 425 ps of insertion at SS against the 350 ps limit. SLVT buffers take about 50 ps off.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(DESIGN_HOME)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(DESIGN_HOME)/flow/flow.sdc
+
+# Routing
+# The floorplan stores the routing layers in the database, so global route applies them again.
+export FASTROUTE_TCL = $(DESIGN_HOME)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/fastroute.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/final_corners.tcl
