@@ -96,7 +96,8 @@ check of the sign-off command.
        write windows.
      - ``scripts/check_clocks``, ``signoff run`` timing (FF hold at the SRAM
        pins)
-     - open, the clock tree is not built yet
+     - open, core_clk skew is 106.3 ps in run 03b, and the SRAM clocks land from 9 ps ahead to 31 ps behind their
+       stage's registers
    * - DR-9
      - The SRAM is 975 M4 pitches tall, so with an MX and an R0 SRAM abutted
        or 2 µm apart, all 521 signal pins of one of them lie half a pitch off
@@ -105,7 +106,7 @@ check of the sign-off command.
      - The two origins differ by 0.024 µm plus whole pitches, which gives a
        gap of 2.040 µm.
      - ``scripts/check_floorplan``, global route without pin-access errors
-     - ``scripts/check_floorplan`` passes on the placed design (run 02d), global route not run yet
+     - ``scripts/check_floorplan`` passes (run 02e), and global route completed without overflow (run 04a)
    * - DR-10
      - Measured from the first to the last output beat, an 8-row tile scores
        2.496 point updates per cycle and hides a 20-cycle bubble.
@@ -152,7 +153,7 @@ check of the sign-off command.
        sinks per copy.
      - ``scripts/check_fanout`` on the scan-inserted and final netlists, SI
        counted
-     - open, the shift shadows drove 61 to 76 sinks in run 02d and are split into three copies since then
+     - passes on the placed design of run 02e (25 sinks at most), not yet measured on a routed netlist
    * - DR-16
      - A small axi_clk tree near 100 ps against core_clk near 300 ps at the
        crossing registers needs about 115 ps of hold padding at FF on 120 to
@@ -162,7 +163,7 @@ check of the sign-off command.
        core_clk.
      - ``scripts/check_clocks`` (skew between the clocks), ``signoff run``
        timing (FF hold)
-     - open, the clock tree is not built yet
+     - crossing skew 25.9 ps in run 03b, FF hold with extracted parasitics not run yet
    * - DR-17
      - Feeding each rail over whole M9 pins leaves out the drop along M9 from
        the bumps, 1.3 to 2.7% of the supply.

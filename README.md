@@ -13,8 +13,16 @@ north edge).
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints and the flow through placement are in
-place. Clock tree, routing, GDS and the full sign-off run are open.
+The block is **not signed off**, and the RTL is not frozen yet.
+
+Closed: the specification, the RTL at full size (STAGES = 3, six SRAMs), the self-checking testbench with its
+throughput figure, the constraints of both modes, and the flow through placement, which meets setup at 833 ps on
+the committed RTL. The sign-off command's function checks (design, bench, coverage, mutants, faults) and its early
+check on the placed database pass.
+
+Open: the core_clk tree misses its insertion and skew limits (run 03b), detailed routing has not completed, so there
+is no GDS, no hand-off view and no full `signoff run` yet, and the routed runs 03 and 04 used the netlist from before
+commit 0431ab3. `signoff/pending` lists the known misses.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -27,7 +35,7 @@ place. Clock tree, routing, GDS and the full sign-off run are open.
 | SLVT share | <= 32% of cells | 6.2% placed | run 02e, 0431ab3 |
 | enable and shadow fanout | <= 48 sinks | 25 placed | run 02e, 0431ab3 |
 | coverage, lines and branches | >= 90% | 100%, 100% | `signoff --only coverage`, 0431ab3 |
-| mutants caught | >= 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two survivors in the product shifter) | `signoff --only mutants`, 0431ab3 |
+| mutants caught | >= 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, a4e9e6a |
 | clock insertion, core_clk and axi_clk | 350 ps, 420 ps | 423.5 ps (FAIL), 382.1 ps | run 03b, b7cbbd3 RTL |
 | clock skew | 80 ps | 106.3 ps (FAIL) | run 03b, b7cbbd3 RTL |
 | static IR drop | 3% per rail | not measured yet | |
@@ -37,8 +45,8 @@ place. Clock tree, routing, GDS and the full sign-off run are open.
 
 The project needs these tools on the path: `signoff` (the sign-off command; only its SIGNOFF PASS signs the block
 off), OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `xvfb-run` for the layout picture.
-`.ci/run` installs pytest and xvfb.
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `xvfb-run` and ImageMagick for the layout
+picture. `.ci/run` installs pytest and xvfb.
 
 ## Build and test
 
@@ -46,7 +54,9 @@ off), OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, default `/opt/
 |---|---|
 | `make ci` | the test command of CI: unit tests, the sign-off function checks, the own checks' failure demonstrations, and the flow through global placement with its gate, the early sign-off run and the floorplan check |
 | `make test` | the reference-model, SRAM-model and stage tests |
-| `make synth`, `make floorplan`, `make place` | the flow stages, results in `build/flow/results/asap7/wse_engine/base` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, results in `build/flow/results/asap7/wse_engine/base` |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
+| `make signoff` | a clean rebuild to GDS, then `signoff run` and the project's own checks |
 | `make check-floorplan`, `make fanout`, `make vt`, `make utilisation`, `make xprop`, `make scan-shift` | the project's own checks on the latest database |
 | `signoff run signoff/wse_engine.toml` | the full sign-off run |
 
