@@ -309,7 +309,10 @@ coefficient and shift shadow registers carry ``(* keep *)`` because synthesis
 would otherwise merge registers with equal inputs. In the signed-off netlist no
 copy or shadow flop may drive more than 48 sinks (scan input included), and
 the RTL keeps each copy at 40 or fewer to leave room for the scan stitch and
-for repair.
+for repair. Each stage holds three copies of its shifts, one for each third of
+the shifter outputs, and the complement of each copy in a register of its own,
+so the shifter's selects need no inverters. Each copy has its own clock gate,
+which keeps synthesis from merging the copies.
 
 Tiles and runs
 ==============
