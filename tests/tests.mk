@@ -28,6 +28,7 @@ ci-function: test signoff-function check-faults xprop-rtl
 
 ci-layout: ci-flow early
 	$(MAKE) check-floorplan PLACED_ODB=$(RESULTS_BASE)/3_3_place_gp.odb
+	$(MAKE) check-floorplan-fails ci-gate-fails
 
 # Run the function checks beside the flow, since they share no files
 ci:
