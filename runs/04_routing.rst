@@ -58,9 +58,10 @@ access again, and the first pass was 60% done after 26 minutes (8,808 violations
        Completing 60% with 8808 violations.
        elapsed time = 00:26:05, memory = 21099.40 (MB).
 
-The fill, the final report (``flow/final_corners.tcl`` reads the SPEF for each corner), the GDS, the routed picture
-and ``make views`` are queued behind it. The DRC count, the extracted timing and the GDS are not known at the time
-of writing.
+The run was stopped during this first pass, at about 75% with the same 8,808 violations open, so no routed
+database, DRC count, extracted timing or GDS was produced. The fill, the final report (``flow/final_corners.tcl``
+reads the SPEF for each corner), the GDS, the routed picture and ``make views`` were queued behind it and did not
+run. The next route starts from synthesis, because the committed RTL (0431ab3) is newer than this netlist.
 
 Not checked
 ===========

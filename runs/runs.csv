@@ -1,7 +1,7 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilisation_pct,note
 02d,2026-12-20,28e0cc8,place,26.9,0,-17.1,,,,53.9,before the shift-shadow split; hold before repair
 02e,2026-12-20,0431ab3,place,48.1,0,,,,,54.0,committed RTL with the product-shifter change (FLOW_VARIANT=shiftfix); not taken further
-03a,2026-12-20,28e0cc8,place,26.1,0,,,,9810,54.3,three shift-shadow copies; 13707 scan flops in 8 chains
-03b,2026-12-20,uncommitted,cts,2.5,0,5.4,,,11326,58.6,8774 hold buffers; core_clk insertion 423.5 ps and skew 106.3 ps fail the limits
-04a,2026-12-20,uncommitted,global route,0.45,0,,0,,11384,58.7,792 more hold buffers; no hold violation left (figure not reported)
-04b,2026-12-20,uncommitted,detailed route,,,,,,,,running at the time of writing (first pass 60% done with 8808 violations open)
+03a,2026-12-20,b7cbbd3,place,26.1,0,,,,9810,54.3,three shift-shadow copies; 13707 scan flops in 8 chains
+03b,2026-12-20,b7cbbd3 RTL with the 0bac57e flow,cts,2.5,0,5.4,,,11326,58.6,8774 hold buffers; core_clk insertion 423.5 ps and skew 106.3 ps fail the limits
+04a,2026-12-20,b7cbbd3 RTL with the 0bac57e flow,global route,0.45,0,,0,,11384,58.7,792 more hold buffers; no hold violation left (figure not reported)
+04b,2026-12-20,b7cbbd3 RTL with the 0bac57e flow,detailed route,,,,,,,,stopped in the first pass at about 75% with 8808 violations open; no routed database
