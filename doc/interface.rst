@@ -36,12 +36,12 @@ The parameter ``STAGES`` (2 to 4, default 3) sets the number of stages built.
      - in
      - 1
      - core_clk
-     - synchronous reset of the core domain, active low
+     - synchronous reset of the core domain, active low, at most 300 ps after core_clk
    * - ``axi_rst_n``
      - in
      - 1
      - axi_clk
-     - synchronous reset of the AXI domain, active low
+     - synchronous reset of the AXI domain, active low, at most 700 ps after axi_clk
    * - ``s_axis_tdata``
      - in
      - 48
@@ -61,7 +61,7 @@ The parameter ``STAGES`` (2 to 4, default 3) sets the number of stages built.
      - out
      - 1
      - core_clk
-     - input FIFO can take a beat
+     - the engine can take a beat (section Input stream)
    * - ``m_axis_tdata``
      - out
      - 32
@@ -158,9 +158,10 @@ The parameter ``STAGES`` (2 to 4, default 3) sets the number of stages built.
      -
      - scan chain outputs, 0 before scan insertion
 
-Every valid and ready output comes from a flop and is gated with its domain's
-registered reset. No combinational path runs from an input port to an output
-port.
+Every valid and ready output, and ``m_axis_tlast``, comes from a flop gated
+with its domain's registered reset and then passes one AND gate with the
+domain's reset pin. The reset pins are the only inputs with a combinational
+path to an output port, which is why their arrival times above are bounded.
 
 Cycles and edges
 ================
@@ -180,12 +181,22 @@ on column 127 and low elsewhere. Tiles follow each other in the order of their
 START writes with no separator, so the first beat after a core reset is row 0,
 column 0 of the first tile.
 
-``s_axis_tready`` is registered. It is high in a cycle when the 8-deep input
-FIFO holds at most 7 points at the start of that cycle, and it does not depend
-on ``s_axis_tvalid``. The FIFO accepts beats whenever it has room, also before
-the START of their tile, and they wait there until the tile runs. Hold
-``s_axis_tdata`` and ``s_axis_tlast`` stable while ``s_axis_tvalid`` is high and
-the beat has not been taken.
+The engine takes a beat only for a command that the core holds, running or
+queued. It keeps a beat credit, which grows by 128·H when the core creates a
+command (H captured by that command) and falls by one for every beat taken.
+``s_axis_tready`` comes from a flop, apart from the reset pin gate, and does
+not depend on ``s_axis_tvalid``. It is high in a cycle when, at the start of
+that cycle, the 8-deep input FIFO holds at most 7 points and the credit is
+above zero.
+
+After a core reset the credit is 0, so ``s_axis_tready`` stays low until the
+core has taken a START. For a START that takes effect at axi_clk edge w, the
+core creates the command at core_clk edge w+1, and a beat that is already
+waiting is taken at w+2 if the FIFO has room. A beat that you offer with no
+command held for it is not taken and stays with you. The beats of a queued command can enter the FIFO
+while the running tile is still being fed, and they wait there until their
+tile runs. Hold ``s_axis_tdata`` and ``s_axis_tlast`` stable while
+``s_axis_tvalid`` is high and the beat has not been taken.
 
 The engine counts accepted beats modulo 128 from the core reset. A beat whose
 ``s_axis_tlast`` disagrees with that count sets STATUS.TLAST_ERROR and is
@@ -242,7 +253,7 @@ address are ignored, so each register occupies one word.
      - CTRL
      - WO, reads 0
      -
-     - [0] START, write 1
+     - [0] START, write 1. [1] JOIN, written with START
    * - 0x08
      - STATUS
      - RO and W1C
@@ -304,7 +315,7 @@ Writes to ID and to the read-only STATUS fields are ignored.
 ``s_axil_wstrb`` selects bytes in every writable register, and a byte whose
 strobe is 0 is left unchanged. A START needs ``wstrb[0]``, and a W1C clear
 needs ``wstrb[1]``. A CTRL write without ``wstrb[0]`` or with ``wdata[0]`` = 0
-does nothing and gets OKAY.
+does nothing and gets OKAY, whatever its JOIN bit.
 
 Register port timing
 --------------------
@@ -334,42 +345,62 @@ taken, with OKAY, when all of these hold at its write edge:
 * ACTIVE_S lies from 1 to STAGES.
 
 Otherwise it is refused with SLVERR and START_REJECTED is set. A taken START
-creates a command that captures TILE_HEIGHT, ACTIVE_S and COEF0 to COEF4 as
-they are at the write edge. The command carries these settings to the end, so
-any register write after the START affects only later commands.
+creates a command that captures TILE_HEIGHT, ACTIVE_S, COEF0 to COEF4 and the
+JOIN bit of the write as they are at the write edge. The command carries these
+settings to the end, so any register write after the START affects only later
+commands.
 
-The core holds at most two commands, one running and one queued. A running
-tile stops being held either when a queued command with equal settings follows
-it (at its last input point, specification section Tiles and runs) or when it
-retires after its last beat has left ``m_axis``. BUSY and QUEUED are the AXI
-side's view of the held count. The view is the core's count registered into
-axi_clk, plus a START taken at the previous axi_clk edge, so it may lag the
-core by one axi_clk cycle but never shows fewer commands than the core holds.
-TILES_DONE is updated no later than the held count, so a STATUS read with
-BUSY = 0 includes every finished tile.
+The core holds at most two commands, one running and one queued. BUSY and
+QUEUED are the AXI side's view of the held count. The view is the core's count
+registered into axi_clk, plus a START taken at the previous axi_clk edge, so
+it may lag the core by one axi_clk cycle but never shows fewer commands than
+the core holds. A START answered with OKAY therefore counts at once, even
+before it has reached the core. With one command running and one queued, or
+with one held and one on its way, a further START is refused with SLVERR, sets
+START_REJECTED and leaves both commands unchanged. TILES_DONE is updated no
+later than the held count, so a STATUS read with BUSY = 0 includes every
+finished tile.
 
-To run tiles back to back without a drain, write the next START before the
-running tile's last input point is taken. Because only two commands are held,
-the START after that one is taken only once the queued command has become the
-running one.
+A running tile stops being held when it retires after its last beat has left
+``m_axis``, or when the queued command follows it without a drain. A command
+follows only if it is already queued in the cycle in which the pipeline takes
+the running tile's last input point, its settings equal the running tile's and
+its START was written with JOIN = 1. In every other case the engine drains the
+running tile first (specification, section Tiles and runs). JOIN has no effect
+on a command that starts from idle or after a drain.
+
+JOIN = 1 states that the tile's input does not wait for the previous tile's
+output. To run tiles back to back without a drain, write every START after the
+first of a run with JOIN = 1 and before the running tile's last input point is
+taken. The sustained throughput of the specification is reached this way.
+Because only two commands are held, the START after that one is taken only
+once the queued command has become the running one.
+
+If you send tile B only after reading tile A's output, because B's input
+depends on it, write B's START with JOIN = 0. You then receive A's complete
+output without offering any beat of B. With JOIN = 1 in that case, the end of
+A's output stays in the pipeline until B's input pushes it out, and the host
+and the engine wait for each other.
 
 Resets
 ======
 
 Each reset port is registered once at its port, and the rest of the domain uses
-the registered copy as a synchronous reset. You can assert either reset alone
-or both together. Let F be the first edge of the domain's clock that samples
-its reset low and E the last one. The domain's ready and valid outputs are low
-in every cycle from edge F up to edge E+2, and can be high again from edge
-E+2. The readies of an idle channel (``s_axis_tready``,
-``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) are high from edge
-E+2, so a beat or request that you offer in the first cycle after the reset is
-taken at edge E+3.
+the registered copy as a synchronous reset. The domain's ready and valid
+outputs also see the pin itself through one gate. You can assert either reset
+alone or both together. Let F be the first edge of the domain's clock that
+samples its reset low and E the last one. The domain's ready and valid outputs
+go low as soon as the pin falls, in the cycle that ends at edge F, and stay
+low up to edge E+2. The readies of an idle AXI4-Lite channel
+(``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) are high from edge
+E+2, so a request that you offer in the first cycle after the reset is taken at
+edge E+3. ``s_axis_tready`` stays low after a core reset until the core has
+taken a START (section Input stream).
 
-A transfer that completes at edge F is still taken. For a core reset, an input
-beat taken at F is then discarded with the rest of the FIFO. For an AXI reset,
-a write that completes at F takes effect but gets no response, a read that
-completes at F gets no response, and a START taken at F runs.
+No transfer completes at edge F. A beat or request that you offer in the cycle
+that ends at F is not taken, and you must offer it again after the reset. A
+core reset also drops ``m_axis_tvalid`` in that cycle, and the beat is lost
+with the rest of the output FIFO even though it was not accepted.
 
 Hold ``core_rst_n`` low for at least 8 core_clk cycles. A shorter pulse may be
 missed by the AXI side, and the outcome of a START near it is then not
@@ -442,11 +473,16 @@ Requests that meet
      - not recorded
    * - core reset with commands held
      - both commands are aborted, both FIFOs are emptied and the beats in
-       them are lost, ``m_axis_tvalid`` drops even if the beat was not
-       accepted, and TILES_DONE returns to 0. The register file and the
-       sticky bits are unchanged. Restart the input stream at row 0, column 0
-       of the next tile you START.
+       them are lost, the beat credit returns to 0, ``m_axis_tvalid`` drops
+       even if the beat was not accepted, and TILES_DONE returns to 0. The
+       register file and the sticky bits are unchanged. Restart the input
+       stream at row 0, column 0 of the next tile you START.
    * - input beats before a START
-     - taken while the FIFO has room and kept in order until their tile runs
+     - not taken. ``s_axis_tready`` stays low until the core holds a command
+       with credit left, and the beats wait at the source.
+   * - input beats beyond the last held command
+     - not taken until the core has created the next command
+   * - START with JOIN = 1 to an idle core, or queued behind a tile that drains
+     - taken as usual. JOIN has no effect on that command.
    * - input beat with a wrong ``s_axis_tlast``
      - TLAST_ERROR is set and the beat is used at its counted position

@@ -28,6 +28,13 @@ a parameter from 2 to 4 and is 3 by default. The host chooses at run time how
 many stages a tile uses (ACTIVE_S). The ports, the registers and the outcome of
 every request are given in the interface document (Wave-stencil cascade engine interface).
 
+The throughput goal of 2.4375 point updates per cycle rules out two stages,
+which reach at most 2 × 112/128 = 1.75 (section Latency and throughput). The
+choice between three and four stages is made on cell count. Three stages
+synthesise to 56,177 cells, while the first synthesis gave 77,697 for four
+stages and 41,368 for two, so ``STAGES`` is 3 and the floorplan is built for
+that value.
+
 Units
 -----
 
@@ -43,7 +50,7 @@ instance names below.
      - Role
    * - ``u_stream_in``
      - ``wse_stream_in``
-     - input FIFO (8 deep), ``s_axis_tready``, tlast check against the column count
+     - input FIFO (8 deep), beat credit, ``s_axis_tready``, tlast check against the column count
    * - ``u_stall``
      - ``wse_stall_ctrl``
      - global enable decision, its root flop and copies
@@ -318,19 +325,21 @@ Tiles and runs
 ==============
 
 A tile is 128 columns wide and H rows high (TILE_HEIGHT, 1 to 65535). Writing
-START creates a command that captures TILE_HEIGHT, ACTIVE_S, the coefficients
-and the shifts as they are at that moment. The core holds at most two commands,
-one running and one queued, and each stage loads its shadow registers from the
-running command when a run starts.
+START creates a command that captures TILE_HEIGHT, ACTIVE_S, the coefficients,
+the shifts and the JOIN bit written with START as they are at that moment. The
+core holds at most two commands, one running and one queued, and each stage
+loads its shadow registers from the running command when a run starts.
 
 A run is a sequence of tiles with equal captured settings that follow each
-other without a gap. The decision is made in the cycle in which the pipeline
-takes the last input point (row H−1, column 127) of the running tile.
+other without a gap, each one after the first started with JOIN = 1. The
+decision is made in the cycle in which the pipeline takes the last input point
+(row H−1, column 127) of the running tile.
 
-* If a command is queued then and its settings equal the running tile's, it
-  becomes the running tile, and its first point is taken in the next enabled
-  cycle. Every stage receives one credit, which it spends when its centre
-  passes the last point of the tile and continues at row 0.
+* If a command is queued then, its settings equal the running tile's and it
+  was started with JOIN = 1, it becomes the running tile, and its first point
+  is taken in the next enabled cycle. Every stage receives one credit, which it
+  spends when its centre passes the last point of the tile and continues at
+  row 0.
 * Otherwise the engine drains. The pipeline keeps advancing with zero input
   points for 524·A enabled cycles, until the tile's last output point has been
   pushed into the output FIFO. Once the last beat has left ``m_axis`` the
@@ -338,15 +347,40 @@ takes the last input point (row H−1, column 127) of the running tile.
   of idle cycles between two runs is not specified.
 
 Draining whenever the settings change keeps one coefficient set in the
-pipeline at a time. Stages beyond ACTIVE_S keep their datapath clock gates
-closed and their control state held for the whole run.
+pipeline at a time. JOIN is needed as well because after a follow the end of
+the running tile's output stays in the pipeline until 524·A points of the next
+tile have pushed it out. A host whose next input depends on this output would
+wait for it forever, so the engine follows only when the host has declared with
+JOIN that the next input does not wait. JOIN is kept out of the settings
+compare, and it has no effect on a command that starts from idle or after a
+drain. Stages beyond ACTIVE_S keep their datapath clock gates closed and their
+control state held for the whole run.
+
+The input FIFO takes a beat only for a command that the core holds, as the
+interface document describes in section Input stream. ``u_stream_in`` keeps
+the beat credit as the number of rows still owed to the held commands. A command
+adds its captured height when ``u_tile`` creates it, and the last beat of a
+row takes one row off a cycle later, which keeps ``s_axis_tvalid`` out of the
+adder. Every command brings whole rows, so the beat credit is 128 times this
+count less the input column count, and it is above zero exactly when a row is
+owed. The count needs 17 bits (two commands of 65535 rows). Points in the FIFO
+go to the pipeline only while a tile runs.
 
 Resets
 ======
 
 Each domain has its own synchronous reset, registered once at the port
-(``core_rst_q``, ``axi_rst_q``). A reset of one domain alone has the effects
-below. The timing at the pins is in the interface document, section Resets.
+(``core_rst_q``, ``axi_rst_q``). Every ready and valid output of a domain, and
+``m_axis_tlast``, also passes one AND gate with the domain's reset pin in
+``wse_engine``. The registered reset acts one edge late, so without this gate
+a transfer would complete at the first edge that samples the pin low. The
+input FIFO and the register block take their handshakes from the gated port
+values, so they take nothing at that edge either. This matters because a beat
+with a wrong tlast or a START write taken there would reach the other domain.
+The output FIFO can still pop a beat internally at that edge, and the reset
+clears the effect one edge later before anything leaves the core domain. A
+reset of one domain alone has the effects below. The timing at the pins is in
+the interface document, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -356,8 +390,8 @@ below. The timing at the pins is in the interface document, section Resets.
      - Clears
      - Keeps
    * - core_rst_n
-     - running and queued commands, both FIFOs, TILES_DONE, the input column
-       count and all other core state
+     - running and queued commands, both FIFOs, the beat credit, TILES_DONE,
+       the input column count and all other core state
      - the register file and the sticky STATUS bits
    * - axi_rst_n
      - the register file (to its reset values), the sticky STATUS bits and the
@@ -410,9 +444,10 @@ STAGES.
      - 1599
      - 2131
 
-With the input always valid and the output always ready, the tiles of a run
-follow each other without a lost cycle. One output row of 128 − 8·A beats
-leaves every 128 cycles, and each beat carries A point updates.
+With the input always valid, the output always ready and JOIN set on every
+START after the first of a run, the tiles of a run follow each other without
+a lost cycle. One output row of 128 − 8·A beats leaves every 128 cycles, and
+each beat carries A point updates.
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +498,8 @@ Size
 The core is sized at 54% utilization counting the cells and the SRAMs. With a
 width-to-height ratio of 1.6:1 the height is √(33,400 / 1.6) = 144.5 µm, so
 the core is about 231 × 145 µm. The cell estimate includes about 3,200 hold buffers (two on each
-of the 264 inputs of each SRAM, see Clocks and scan). Once the first synthesis
-has given the cell count, ``STAGES`` is set to the value whose count lies
-nearest 51,000 and the outline is frozen.
+of the 264 inputs of each SRAM, see Clocks and scan). The outline is frozen
+for ``STAGES`` = 3 (section Design).
 
 Placement
 ---------
@@ -549,6 +583,27 @@ reset, so a pulse that spans the end of the reset is not taken. The core sends
 a tlast error as a pulse of two core_clk cycles and the held count, the
 out-of-reset state and TILES_DONE as levels.
 
+The AXI side decides every START on its own view of the held count, which must
+never show fewer commands than the core holds. Edges below are core_clk edges,
+and w is the axi_clk edge at which a START takes effect. The pulse is high from
+w to w+2, and JOIN stays in the register block until the next START write, so
+the core captures it together with the settings. The core sees the rising edge
+in the cycle from w, creates the command at w+1 and shows it in the held count
+from w+1. The AXI side registers that count at w+2. Between w and w+2 its BUSY
+and QUEUED terms add the pulse itself, so the view counts the START from w on.
+
+The next START cannot take effect before w+4, because the write channels take
+no new request until the response has been accepted at w+2. It is decided
+between w+2 and w+4 on the count registered at w+2, which already holds the
+first START. The pulse term therefore decides no START in normal operation,
+and it keeps STATUS exact between w and w+2. With three STARTs written as fast
+as the channels allow to an idle core, taking effect at w, w+4 and w+8, the
+first runs from w+1, the second is queued at w+5 and the view shows two
+commands from w+6. The third START is decided between w+6 and w+8 and is
+refused with SLVERR. The count falls only by a follow or a retire, and the
+view then lags by one axi_clk cycle towards more commands. No START can
+therefore reach a core that already holds two commands.
+
 In shift mode both clocks run at 5 ns and ``scan_en`` holds every clock gate
 open. Eight scan chains stitch every flop, ordered by placement and balanced
 to within one flop. ``scan_in`` and ``scan_out`` are declared in the RTL
@@ -603,11 +658,18 @@ typical-only SRAM model is derated by 10%.
      - 330 ps outside, so 478 ps inside
    * - ``s_axil_*`` in and out
      - 830 ps outside of 1666 ps, so 811 ps inside
+   * - ``core_rst_n`` in
+     - arrives at most 300 ps after core_clk
+   * - ``axi_rst_n`` in
+     - arrives at most 700 ps after axi_clk
 
 Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. Port
 budgets count from the mean clock arrival at the registers. Every output port
-comes from a flop and every input port goes to one, so no path runs from an
-input port to an output port. No multicycle path is planned, and any timing
+comes from a flop and every input port goes to one. The reset pins also reach
+their domain's ready and valid outputs through one AND gate each (section
+Resets), and these are the only paths from an input port to an output port.
+The reset budgets leave 133 ps for that gate at ``s_axis_tready``, 178 ps at
+``m_axis_tvalid`` and 111 ps at the AXI4-Lite outputs. No multicycle path is planned, and any timing
 exception must carry a written reason.
 
 Reference model

@@ -8,26 +8,30 @@ module wse_axil_regs #(
   input  logic        test_enable,
   input  logic [7:0]  s_axil_awaddr,
   input  logic        s_axil_awvalid,
-  output logic        s_axil_awready,
+  input  logic        s_axil_awready,
   input  logic [31:0] s_axil_wdata,
   input  logic [3:0]  s_axil_wstrb,
   input  logic        s_axil_wvalid,
-  output logic        s_axil_wready,
+  input  logic        s_axil_wready,
   output logic [1:0]  s_axil_bresp,
-  output logic        s_axil_bvalid,
   input  logic        s_axil_bready,
   input  logic [7:0]  s_axil_araddr,
   input  logic        s_axil_arvalid,
-  output logic        s_axil_arready,
+  input  logic        s_axil_arready,
   output logic [31:0] s_axil_rdata,
   output logic [1:0]  s_axil_rresp,
-  output logic        s_axil_rvalid,
   input  logic        s_axil_rready,
+  output logic        aw_ready,
+  output logic        w_ready,
+  output logic        b_valid,
+  output logic        ar_ready,
+  output logic        r_valid,
   input  logic        core_alive,
   input  logic [1:0]  held_count,
   input  logic [15:0] tiles_done,
   input  logic        tlast_error,
   output logic        start_pulse,
+  output logic        start_join,
   output logic [15:0] tile_height,
   output logic [2:0]  active_s,
   output logic [79:0] coef,
@@ -91,12 +95,15 @@ module wse_axil_regs #(
   logic [31:0]       register_read;
   logic [31:0]       read_value;
 
-  assign s_axil_awready = aw_ready_q & ~rst;
-  assign s_axil_wready = w_ready_q & ~rst;
-  assign s_axil_bvalid = b_valid_q & ~rst;
+  // The ready ports come back from the top level, which gates them with the
+  // reset pin. Taking the handshakes from them keeps a request that is offered
+  // as the pin falls from being taken.
+  assign aw_ready = aw_ready_q & ~rst;
+  assign w_ready = w_ready_q & ~rst;
+  assign b_valid = b_valid_q & ~rst;
+  assign ar_ready = ar_ready_q & ~rst;
+  assign r_valid = r_valid_q & ~rst;
   assign s_axil_bresp = b_resp_q;
-  assign s_axil_arready = ar_ready_q & ~rst;
-  assign s_axil_rvalid = r_valid_q & ~rst;
   assign s_axil_rdata = r_data_q;
   assign s_axil_rresp = RESP_OKAY;
 
@@ -174,14 +181,18 @@ module wse_axil_regs #(
   assign start_ok = alive_q & ~queued & settings_ok;
   assign status_write = write_fire & (write_addr == ADDR_STATUS) & write_strb[1];
 
-  // A new event wins over a clear at the same edge
+  // A new event wins over a clear at the same edge. JOIN is held until the next
+  // START because the core captures it with the settings, after the pulse.
   always_ff @(posedge clk) begin
     if (rst) begin
       start_pulse <= 1'b0;
+      start_join <= 1'b0;
       rejected_q <= 1'b0;
       tlast_q <= 1'b0;
     end else begin
       start_pulse <= start_write & start_ok;
+      if (start_write)
+        start_join <= write_data[1];
       rejected_q <= (rejected_q & ~(status_write & write_data[8])) | (start_write & ~start_ok);
       tlast_q <= (tlast_q & ~(status_write & write_data[9])) | tlast_error;
     end

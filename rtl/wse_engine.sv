@@ -57,6 +57,7 @@ module wse_engine #(
   logic [STAGES*STAGE_COPIES-1:0] stage_enable;
 
   logic                           start_pulse;
+  logic                           start_join;
   logic [15:0]                    set_height;
   logic [2:0]                     set_active_s;
   logic [79:0]                    set_coef;
@@ -76,14 +77,18 @@ module wse_engine #(
   logic                           tile_at_last;
   logic                           tile_follow_ok;
   logic                           tile_last_pending;
+  logic                           command_load;
   logic [1:0]                     held_count;
   logic [15:0]                    tiles_done;
   logic                           core_alive;
 
+  logic                           in_ready;
   logic                           in_has_one;
   logic                           in_has_two;
   logic                           tlast_error;
 
+  logic                           out_valid;
+  logic                           out_last;
   logic                           out_fits_one;
   logic                           out_fits_two;
   logic                           out_empty;
@@ -93,6 +98,12 @@ module wse_engine #(
   logic [31:0]                    push_data;
   logic                           push_row_last;
   logic                           push_tile_last;
+
+  logic                           aw_ready;
+  logic                           w_ready;
+  logic                           b_valid;
+  logic                           ar_ready;
+  logic                           r_valid;
 
   logic [STAGES:0][47:0]          chain;
   logic [STAGES-1:0]              stage_valid;
@@ -111,6 +122,18 @@ module wse_engine #(
   assign core_rst = ~core_rst_q;
   assign axi_rst = ~axi_rst_q;
 
+  // Gate the handshake outputs with the reset pins as well. The registered
+  // reset comes one edge late, so without this gate a transfer could complete
+  // at the first edge that samples the pin low.
+  assign s_axis_tready = in_ready & core_rst_n;
+  assign m_axis_tvalid = out_valid & core_rst_n;
+  assign m_axis_tlast = out_last & core_rst_n;
+  assign s_axil_awready = aw_ready & axi_rst_n;
+  assign s_axil_wready = w_ready & axi_rst_n;
+  assign s_axil_bvalid = b_valid & axi_rst_n;
+  assign s_axil_arready = ar_ready & axi_rst_n;
+  assign s_axil_rvalid = r_valid & axi_rst_n;
+
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
 
@@ -128,20 +151,24 @@ module wse_engine #(
     .s_axil_wvalid  (s_axil_wvalid),
     .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (s_axil_bvalid),
     .s_axil_bready  (s_axil_bready),
     .s_axil_araddr  (s_axil_araddr),
     .s_axil_arvalid (s_axil_arvalid),
     .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
+    .aw_ready       (aw_ready),
+    .w_ready        (w_ready),
+    .b_valid        (b_valid),
+    .ar_ready       (ar_ready),
+    .r_valid        (r_valid),
     .core_alive     (core_alive),
     .held_count     (held_count),
     .tiles_done     (tiles_done),
     .tlast_error    (tlast_error),
     .start_pulse    (start_pulse),
+    .start_join     (start_join),
     .tile_height    (set_height),
     .active_s       (set_active_s),
     .coef           (set_coef),
@@ -160,6 +187,7 @@ module wse_engine #(
     .set_active_s      (set_active_s),
     .set_coef          (set_coef),
     .set_shift         (set_shift),
+    .set_join          (start_join),
     .out_empty         (out_empty),
     .tile_done         (tile_done),
     .tile_last_push    (push_tile_last),
@@ -177,6 +205,7 @@ module wse_engine #(
     .tile_at_last      (tile_at_last),
     .tile_follow_ok    (tile_follow_ok),
     .tile_last_pending (tile_last_pending),
+    .command_load      (command_load),
     .held_count        (held_count),
     .tiles_done        (tiles_done),
     .core_alive        (core_alive)
@@ -205,19 +234,22 @@ module wse_engine #(
   );
 
   wse_stream_in u_stream_in (
-    .clk           (core_clk),
-    .rst           (core_rst),
-    .test_enable   (scan_en),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tready (s_axis_tready),
-    .enable        (control_enable[COPY_INPUT]),
-    .feed          (tile_run),
-    .head_data     (chain[0]),
-    .has_one       (in_has_one),
-    .has_two       (in_has_two),
-    .tlast_error   (tlast_error)
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .test_enable    (scan_en),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tready  (s_axis_tready),
+    .ready          (in_ready),
+    .enable         (control_enable[COPY_INPUT]),
+    .feed           (tile_run),
+    .command_load   (command_load),
+    .command_height (set_height),
+    .head_data      (chain[0]),
+    .has_one        (in_has_one),
+    .has_two        (in_has_two),
+    .tlast_error    (tlast_error)
   );
 
   // Stage cascade
@@ -268,8 +300,8 @@ module wse_engine #(
     .push_row_last  (push_row_last),
     .push_tile_last (push_tile_last),
     .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (out_valid),
+    .m_axis_tlast   (out_last),
     .m_axis_tready  (m_axis_tready),
     .fits_one       (out_fits_one),
     .fits_two       (out_fits_two),

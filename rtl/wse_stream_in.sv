@@ -7,9 +7,12 @@ module wse_stream_in (
   input  logic [47:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
-  output logic        s_axis_tready,
+  input  logic        s_axis_tready,
+  output logic        ready,
   input  logic        enable,
   input  logic        feed,
+  input  logic        command_load,
+  input  logic [15:0] command_height,
   output logic [47:0] head_data,
   output logic        has_one,
   output logic        has_two,
@@ -27,13 +30,21 @@ module wse_stream_in (
   logic [3:0]             count;
   logic [3:0]             count_keep;
   logic [3:0]             count_next;
+  logic [16:0]            rows_owed;
+  logic [16:0]            rows_add;
+  logic                   row_taken;
+  logic                   owe_one;
+  logic                   credit_keep;
+  logic                   credit_push;
   logic [DEPTH-1:0][47:0] entry_data;
   logic [6:0]             beat_col;
   logic                   beat_last;
   logic                   tlast_event;
   logic                   tlast_seen;
 
-  assign s_axis_tready = ready_q & ~rst;
+  // The port adds the reset pin gate, so push follows the port handshake
+  // and no beat is taken as the pin falls
+  assign ready = ready_q & ~rst;
   assign push = s_axis_tvalid & s_axis_tready;
   assign pop = enable & feed;
 
@@ -65,6 +76,29 @@ module wse_stream_in (
   // Zero the stage input while draining
   assign head_data = feed ? entry_data[read_ptr] : 48'd0;
 
+  // Count the rows owed to the held commands. Every command brings whole rows,
+  // so the beat credit is 128 times this count less the column count, and it
+  // is above zero exactly when a row is owed. A finished row is taken off one
+  // cycle late, which keeps s_axis_tvalid out of the adder.
+  assign rows_add = command_load ? {1'b0, command_height} : 17'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_owed <= 17'd0;
+      row_taken <= 1'b0;
+    end else begin
+      rows_owed <= rows_owed - 17'(row_taken) + rows_add;
+      row_taken <= push & beat_last;
+    end
+  end
+
+  // Credit left without and with a beat taken. A new command owes at least one
+  // row, so neither flag waits for the sum. Only a row's last beat can use up
+  // the credit, and row_taken is always low in that cycle.
+  assign owe_one = row_taken ? rows_owed[16:1] != 16'd0 : rows_owed != 17'd0;
+  assign credit_keep = command_load | owe_one;
+  assign credit_push = command_load | ~beat_last | (rows_owed[16:1] != 16'd0);
+
   // Track occupancy. The flags are formed for both outcomes of the handshake,
   // so that s_axis_tvalid only drives the last select.
   assign count_keep = count - 4'(pop);
@@ -82,7 +116,7 @@ module wse_stream_in (
       write_ptr <= write_ptr + 3'(push);
       read_ptr <= read_ptr + 3'(pop);
       count <= count_next;
-      ready_q <= push ? count_keep != 4'(DEPTH - 1) : count_keep != 4'(DEPTH);
+      ready_q <= push ? (count_keep != 4'(DEPTH - 1)) & credit_push : (count_keep != 4'(DEPTH)) & credit_keep;
       has_one <= push | (count_keep != 4'd0);
       has_two <= push ? count_keep != 4'd0 : count_keep > 4'd1;
     end

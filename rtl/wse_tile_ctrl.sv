@@ -12,6 +12,7 @@ module wse_tile_ctrl #(
   input  logic [2:0]          set_active_s,
   input  logic [79:0]         set_coef,
   input  logic [19:0]         set_shift,
+  input  logic                set_join,
   input  logic                out_empty,
   input  logic                tile_done,
   input  logic                tile_last_push,
@@ -29,6 +30,7 @@ module wse_tile_ctrl #(
   output logic                tile_at_last,
   output logic                tile_follow_ok,
   output logic                tile_last_pending,
+  output logic                command_load,
   output logic [1:0]          held_count,
   output logic [15:0]         tiles_done,
   output logic                core_alive
@@ -45,6 +47,7 @@ module wse_tile_ctrl #(
   logic            flush_q;
   logic            queued_q;
   logic            match_q;
+  logic            join_q;
   logic            start_prev;
   logic [2:0]      alive_q;
   logic            take;
@@ -108,6 +111,7 @@ module wse_tile_ctrl #(
       flush_q <= 1'b0;
       queued_q <= 1'b0;
       match_q <= 1'b0;
+      join_q <= 1'b0;
       held_count <= 2'd0;
     end else begin
       idle_q <= idle_next;
@@ -116,8 +120,10 @@ module wse_tile_ctrl #(
       drain_q <= drain_begin | (drain_q & ~drain_end);
       flush_q <= drain_end | (flush_q & ~retire);
       queued_q <= queued_next;
-      if (load_queue)
+      if (load_queue) begin
         match_q <= same_settings;
+        join_q <= set_join;
+      end
       held_count <= {queued_next, ~idle_next & ~queued_next};
     end
   end
@@ -126,7 +132,11 @@ module wse_tile_ctrl #(
   assign tile_feed = start_q | run_q;
   assign tile_run = run_q;
   assign tile_drain = drain_q;
-  assign tile_follow_ok = queued_q & match_q;
+  assign command_load = load_direct | load_queue;
+
+  // Follow only a queued command started with JOIN. Its input may otherwise
+  // wait for this tile's output, which a follow would hold in the pipeline.
+  assign tile_follow_ok = queued_q & match_q & join_q;
 
   // Settings of the running and queued commands
   assign incoming = {set_shift, set_coef, set_active_s, set_height};
