@@ -5,6 +5,13 @@ create_clock -name core_clk -period 833 [get_ports core_clk]
 create_clock -name axi_clk -period 1666 [get_ports axi_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Allow for up to 20 ps of skew between the core_clk and axi_clk pins, in either direction, which the integration
+# level must keep at both corners. It adds to the uncertainty of every path between the two clocks.
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -setup 45 -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold 28 -from [get_clocks $launch] -to [get_clocks $capture]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -56,11 +63,11 @@ set_output_delay {*}$axi_arrival -max 830 $axil_out
 set_output_delay {*}$axi_arrival -min 0 $axil_out
 
 # Resets
-# Each reset comes from a register of its own clock at the integration level and enters exactly one flop at the pin, so
-# half a period is left to the outside.
-set_input_delay {*}$core_arrival -max 416 [get_ports core_rst_n]
+# Each reset comes from a register of its own clock at the integration level. Besides its pin flop it gates the
+# domain's ready and valid outputs through one AND gate, so the outside keeps less than half a period.
+set_input_delay {*}$core_arrival -max 300 [get_ports core_rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
-set_input_delay {*}$axi_arrival -max 833 [get_ports axi_rst_n]
+set_input_delay {*}$axi_arrival -max 700 [get_ports axi_rst_n]
 set_input_delay {*}$axi_arrival -min 0 [get_ports axi_rst_n]
 
 # Scan

@@ -5,6 +5,13 @@ create_clock -name core_clk -period 5000 [get_ports core_clk]
 create_clock -name axi_clk -period 5000 [get_ports axi_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Allow for up to 20 ps of skew between the core_clk and axi_clk pins, in either direction, which the integration
+# level must keep at both corners. It adds to the uncertainty of every path between the two clocks.
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -setup 45 -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold 28 -from [get_clocks $launch] -to [get_clocks $capture]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -43,18 +50,22 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
 # Functional ports
 # The tester holds the functional inputs and ignores the outputs while shifting. They keep their functional budgets so
 # that no port is left unconstrained in this mode.
-set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast core_rst_n}]
+set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set_input_delay {*}$core_arrival -max 375 $stream_in
 set_input_delay {*}$core_arrival -min 0 $stream_in
 set_input_delay {*}$core_arrival -max 330 [get_ports m_axis_tready]
 set_input_delay {*}$core_arrival -min 0 [get_ports m_axis_tready]
+set_input_delay {*}$core_arrival -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
 set core_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$core_arrival -max 330 $core_out
 set_output_delay {*}$core_arrival -min 0 $core_out
 
-set axil_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready axi_rst_n}]
+set axil_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
 set_input_delay {*}$axi_arrival -max 830 $axil_in
 set_input_delay {*}$axi_arrival -min 0 $axil_in
 set_output_delay {*}$axi_arrival -max 830 $axil_out
 set_output_delay {*}$axi_arrival -min 0 $axil_out
+set_input_delay {*}$axi_arrival -max 700 [get_ports axi_rst_n]
+set_input_delay {*}$axi_arrival -min 0 [get_ports axi_rst_n]

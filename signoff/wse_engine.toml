@@ -21,18 +21,19 @@ name = "shift"
 sdc = ["constraints/wse_engine.shift.sdc"]
 
 # Port budgets that the specification leaves to the implementation
-# Each reset is registered once at its pin and comes from a register of its own clock outside the block.
+# Each reset comes from a register of its own clock outside the block. It is registered once at its pin and gates the
+# domain's ready and valid outputs.
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.375]
+input_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "axi_rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.83]
+input_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
