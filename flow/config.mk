@@ -56,7 +56,10 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
-# An LVT tree came to about 425 ps of insertion at SS against the 350 ps limit. SLVT buffers take about 50 ps off.
+# The tree is built from the two clock pins only, so the clock gates drive their registers directly. Four fixed
+# H-tree levels and a buffer every 50 um keep the top of the tree from driving long unbuffered stars.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -distance_between_buffers 50 \
+  -num_static_layers 4 -clk_nets {core_clk axi_clk}
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(DESIGN_HOME)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_post.tcl

@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size clock gates and leaf buffers to even out the arrivals
+source $::env(DESIGN_HOME)/flow/cts_balance.tcl
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {

@@ -10,3 +10,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_pre: $count SRAM clock pins disconnected"
+
+# Give every clock gate the drive of an ICGx4 in SLVT. The gates then drive their registers without a tree of their
+# own, which takes one or two buffer levels and about 60 ps off the gated branches. The post-CTS step sizes each gate
+# again to its load.
+set icg [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $icg
+    incr count
+  }
+}
+puts "cts_pre: $count clock gates set to ICGx4_ASAP7_75t_SL"
+
