@@ -49,11 +49,15 @@ views:
 	cp $(RESULTS)/6_final.gds $(VIEWS)/wse_engine.gds
 	cp constraints/wse_engine.func.sdc constraints/wse_engine.shift.sdc $(VIEWS)/
 
-# Rebuild from the sources to GDS, then run sign-off and the project's own checks.
+# Rebuild from the sources to GDS and the hand-off views, then run sign-off and the project's own checks. Every step
+# runs even when an earlier one fails, and the target fails if any did.
 signoff: clean
 	$(MAKE) final
-	signoff run signoff/wse_engine.toml
-	$(MAKE) -f scripts/checks.mk xprop fanout vt clocks utilisation scan-shift check-faults
+	status=0; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/wse_engine.toml || status=1; \
+	$(MAKE) xprop fanout vt clocks utilisation scan-shift check-faults unit-test || status=1; \
+	exit $$status
 
 # Run through global placement and hold the result to the gate and to the floorplan targets.
 ci-flow:

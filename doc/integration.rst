@@ -47,14 +47,24 @@ the south-west corner, where the chip-level spine taps in. ``axi_clk`` must be
 other rising edge of ``core_clk``. Paths between the two clocks are timed as
 single-cycle paths, so you must not declare them asynchronous.
 
+The block is closed with 20 ps of extra setup and hold uncertainty on every
+path between the two clocks, in both modes. That is the skew you may leave
+between the ``core_clk`` and ``axi_clk`` pins, in either direction and at both
+corners, including the divider's own delay. Check it at the top level as the
+difference between the two pins' arrivals. The block's timing views do not
+show its inner paths between the clocks, so a top-level run with these views
+alone passes even where the pin skew is larger. The scan chains also cross
+between the clocks, so the same limit holds in shift mode.
+
 The block's own trees are built to an insertion delay of at most 350 ps for
 ``core_clk`` and 420 ps for ``axi_clk`` at SS, with at most 80 ps of skew, so
 that they balance with the neighbouring engines. Balance the top-level spine to
 the insertion delays in the Liberty views.
 
 Both resets are active low and synchronous to their own clock. Each must come
-from a register of its own clock at the top level, and each is registered once
-at the block's pin. Hold ``core_rst_n`` low for at least 8 ``core_clk``
+from a register of its own clock at the top level. Each is registered once at
+the block's pin and also gates its domain's ready and valid outputs through one
+AND gate, so that no transfer completes at the first edge that samples it low. Hold ``core_rst_n`` low for at least 8 ``core_clk``
 cycles. Either reset can be asserted alone. What each does is given in the
 interface document, section Resets.
 
@@ -86,11 +96,11 @@ minimum delays are zero. Every port is assumed to be driven by a
      - south, middle third
    * - ``core_rst_n``
      - core_clk
-     - 375 ps
+     - 300 ps
      - south, beside ``core_clk``
    * - ``axi_rst_n``
      - axi_clk
-     - 830 ps
+     - 700 ps
      - south, beside ``axi_clk``
    * - ``scan_in``, ``scan_out``
      - both, shift mode
@@ -121,6 +131,16 @@ output, so every flop inverts the shifted data. A chain shifts a pattern in on
 
 Host sequencing
 ===============
+
+Write START with JOIN set for a tile whose input does not wait for the
+previous tile's output, so that tiles with equal settings follow each other
+without a drain and the engine sustains its throughput. Write START without
+JOIN when the next tile's input is computed from the previous tile's output:
+the engine then drains the running tile, and its output completes before any
+beat of the next tile is needed. With one tile running and one queued, a
+further START is answered with SLVERR and sets START_REJECTED, so check the
+response before streaming the tile. ``s_axis_tready`` stays low for beats that
+no START has announced.
 
 The cascade latency from the first accepted input beat to the first output
 beat is 532·ACTIVE_S + 3 core_clk cycles with an empty engine. The host's tile

@@ -20,11 +20,14 @@ $(BUILD)/index%/tb: $(SOURCES) $(BENCH)
 	@echo "stage: building INDEX=$*"
 	verilator $(VFLAGS) -GINDEX=$* $(SOURCES) $(BENCH) -Mdir $(BUILD)/index$* -o tb > $(BUILD)/build_index$*.log 2>&1 || { tail -20 $(BUILD)/build_index$*.log; exit 1; }
 
-test: $(BUILD)/index0/tb $(BUILD)/index3/tb
-	$(BUILD)/index0/tb $(RUNARGS) | tee $(BUILD)/index0.log
-	@grep -Eq $(SUMMARY) $(BUILD)/index0.log || { echo "stage: INDEX=0 FAILED"; exit 1; }
-	$(BUILD)/index3/tb $(RUNARGS) | tee $(BUILD)/index3.log
-	@grep -Eq $(SUMMARY) $(BUILD)/index3.log || { echo "stage: INDEX=3 FAILED"; exit 1; }
+# Run every stage position of the three-stage engine, and INDEX 3 of a four-stage one
+INDICES := 0 1 2 3
+
+test: $(foreach index,$(INDICES),$(BUILD)/index$(index)/tb)
+	@for index in $(INDICES); do \
+	  $(BUILD)/index$$index/tb $(RUNARGS) | tee $(BUILD)/index$$index.log; \
+	  grep -Eq $(SUMMARY) $(BUILD)/index$$index.log || { echo "stage: INDEX=$$index FAILED"; exit 1; }; \
+	done
 	@echo "stage: passed"
 
 # Adds one full 65535-row tile for the bottom-edge masks (about two minutes)
