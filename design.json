@@ -61,15 +61,15 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=core_reset",
-      "+test=axi_reset",
-      "+test=start_reset",
-      "+test=reg_writes",
-      "+test=races",
+      "+test=axi_reset+start_reset",
+      "+test=races+reg_writes",
       "+test=active_s",
       "+test=saturation",
-      "+test=heights",
-      "+test=golden",
-      "+test=bubble"
+      "+test=heights+bubble+golden",
+      "+test=join",
+      "+test=full_start",
+      "+test=no_command_beats",
+      "+test=reset_first_cycle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,9 +6,11 @@ The implementation plan was reviewed before design work by readers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Every finding below has been fixed in the
 plan, and the specification states the result. The last column gives the
-state of the covering test or run in this repository. Bench runs are
-``+test=NAME`` runs of the top-level testbench, and ``signoff run`` names the
-check of the sign-off command.
+state of the covering test or run in this repository. ``+test=NAME`` names a
+test of the top-level testbench (one bench run may chain several tests with
+``+``), and ``signoff run`` names the check of the sign-off command. DR-18 to
+DR-23 come from a second reading of the plan, after the first design was
+built.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,58 @@ check of the sign-off command.
        section Power grid and IR drop.
      - ``signoff run`` ir
      - open, not run yet
+   * - DR-18
+     - A queued tile with equal settings joins the running one without a
+       drain, so when its input is computed from the running tile's output
+       the last 12 rows of that output stay in the pipeline and neither side
+       can move.
+     - serious
+     - START carries JOIN. Only a queued command started with JOIN follows
+       without a drain, and every other one waits for the drain.
+     - ``+test=join``
+     - passes on 47ff172 (the design before it stalled at row 0 of the
+       dependent tile)
+   * - DR-19
+     - A START written while one tile runs and one is queued has no stated
+       outcome, and one still crossing to core_clk may not be counted.
+     - moderate
+     - SLVERR and START_REJECTED, with the queue unchanged, counting a START
+       sent in the previous axi_clk cycle as held.
+     - ``+test=full_start`` (third START at 0 to 6 cycles after the second)
+     - passes, and was already refused correctly before 47ff172
+   * - DR-20
+     - Skew between the core_clk and axi_clk pins is taken as zero, so a late
+       axi_clk from the integrator's divider breaks hold on the crossing paths
+       and the scan hops between the clocks.
+     - moderate
+     - 20 ps of extra uncertainty on every path between the clocks, in both
+       modes, and the same limit stated for the top level in the integration
+       notes.
+     - ``signoff run`` timing (both modes)
+     - constraints in dd48e9b, open until the full run
+   * - DR-21
+     - After a core reset the input FIFO takes up to eight beats that belong to
+       no command, so the next tile is shifted by eight columns.
+     - serious
+     - ``s_axis_tready`` is high only while a held command is owed beats.
+     - ``+test=no_command_beats``, ``+test=core_reset``
+     - passes on 47ff172 (8 beats were taken before it)
+   * - DR-22
+     - A ready output taken from a flop is still high at the first edge that
+       samples its reset pin low, so a transfer completes there and is lost,
+       and an AXI4-Lite master can wait for a response forever.
+     - moderate
+     - Every ready and valid output is also gated with its reset pin, and the
+       pin budgets leave room for that gate.
+     - ``+test=reset_first_cycle``, ``signoff run`` timing (reset pin to port)
+     - bench passes on 47ff172, timing open until the full run
+   * - DR-23
+     - The rule that chooses STAGES by the cell count nearest the estimate can
+       choose two stages, which cannot reach the throughput goal.
+     - minor
+     - The specification chooses between three and four stages, since two give
+       1.75 updates per cycle against the goal of 2.4375.
+     - the specification, section Design; ``+test=workload``
+       (2.4375 at three stages)
+     - three stages are built (56,177 cells at three, 41,368 at two, 77,697
+       at four after synthesis)

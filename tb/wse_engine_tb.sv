@@ -13,6 +13,8 @@ module wse_engine_tb;
   localparam int RESET_SETTLE = 12;
   localparam int MIN_RESET = 8;
   localparam int WATCHDOG_CYCLES = 400000;
+  localparam realtime CORE_PIN_DELAY = 0.1;
+  localparam realtime AXI_PIN_DELAY = 0.1;
   localparam logic [31:0] ID_VALUE = 32'h5753_4500 + STAGES;
 
   // Clocks and resets
@@ -117,6 +119,14 @@ module wse_engine_tb;
   int axi_first_low = NONE;
   int axi_last_low = NONE;
 
+  // Port samples around the first edge of the latest reset
+  logic [2:0] core_ports_now = '0;
+  logic [2:0] core_ports_before = '0;
+  logic [2:0] core_ports_first = '0;
+  logic [7:0] axi_ports_now = '0;
+  logic [7:0] axi_ports_before = '0;
+  logic [7:0] axi_ports_first = '0;
+
   // Stream source
   logic [48:0] source_beat [$];
   int          source_gap [$];
@@ -133,6 +143,10 @@ module wse_engine_tb;
   // Accepted beats since the last core reset
   logic [48:0] beat_data [$];
   int          beat_edge [$];
+  bit          beat_taken = 1'b0;
+
+  // Output beats since the last core reset
+  logic [32:0] out_data [$];
 
   // Commands taken since the last core reset
   settings_t cmd_settings [MAX_COMMANDS];
@@ -141,8 +155,10 @@ module wse_engine_tb;
   int cmd_last_in [MAX_COMMANDS];
   int cmd_last_out [MAX_COMMANDS];
   int cmd_serial [MAX_COMMANDS];
+  int cmd_out_base [MAX_COMMANDS];
   int cmd_count = 0;
   int cmd_next_base = 0;
+  int cmd_next_out = 0;
   int serial_next = 0;
 
   // Output scoreboard
@@ -424,8 +440,10 @@ module wse_engine_tb;
   function automatic void clear_core_state();
     beat_data.delete();
     beat_edge.delete();
+    out_data.delete();
     cmd_count = 0;
     cmd_next_base = 0;
+    cmd_next_out = 0;
     out_cmd = 0;
     out_row = 0;
     out_col = 0;
@@ -448,9 +466,11 @@ module wse_engine_tb;
     cmd_base[cmd_count] = cmd_next_base;
     cmd_last_out[cmd_count] = NONE;
     cmd_serial[cmd_count] = serial_next;
+    cmd_out_base[cmd_count] = cmd_next_out;
     last = cmd_next_base + points - 1;
     cmd_last_in[cmd_count] = (beat_data.size() > last) ? beat_edge[last] : NONE;
     cmd_next_base += points;
+    cmd_next_out += int'(settings.height) * row_beats(int'(settings.active));
     cmd_count++;
     serial_next++;
   endfunction
@@ -483,6 +503,7 @@ module wse_engine_tb;
     logic        expected_last;
 
     out_beats++;
+    out_data.push_back({last, data});
     if (out_cmd >= cmd_count) begin
       error($sformatf("output beat %08h with no tile expected", data));
       return;
@@ -743,19 +764,56 @@ module wse_engine_tb;
     end
   endfunction
 
+  // Take a START whose response an AXI reset withheld as the rules decide it
+  function automatic void settle_hidden_start();
+    if (!(b_busy && b_first && write_start))
+      return;
+    if (start_must_accept)
+      decide_start(RESP_OKAY);
+    else if (!start_must_refuse)
+      error($sformatf("START at edge %0d lost its response to an AXI reset, and whether it runs is open",
+                      write_edge));
+  endfunction
+
+  // Check that s_axis_tready needs a held command with beats still to come
+  bit admission_reported = 1'b0;
+
+  function automatic void check_admission(int n);
+    int credit;
+
+    if (core_in_reset || n <= core_last_low + 2) begin
+      admission_reported = 1'b0;
+      return;
+    end
+    credit = cmd_next_base - beat_data.size() + int'(beat_taken);
+    if (s_axis_tready && credit <= 0) begin
+      if (!admission_reported)
+        error($sformatf("s_axis_tready high with no command held for input beat %0d (%0d beats in %0d commands)",
+                        beat_data.size() - int'(beat_taken), cmd_next_base, cmd_count));
+      admission_reported = 1'b1;
+    end else begin
+      admission_reported = 1'b0;
+    end
+  endfunction
+
   // Monitors (sampled just before each rising edge)
 
   function automatic void monitor_core(int n);
-    int  cycle;
-    bit  quiet;
+    int         cycle;
+    bit         quiet;
+    logic [2:0] previous;
 
     cycle = n - 1;
+    previous = core_ports_now;
+    core_ports_now = {s_axis_tvalid, s_axis_tready, m_axis_tvalid};
 
     // Track core reset
     if (!core_rst_n) begin
       if (!core_in_reset) begin
         core_first_low = n;
         core_clear_edge = n + 1;
+        core_ports_before = previous;
+        core_ports_first = core_ports_now;
       end
       core_in_reset = 1'b1;
       core_reset_seen = 1'b1;
@@ -764,12 +822,14 @@ module wse_engine_tb;
       core_in_reset = 1'b0;
     end
 
-    // Check ports held by the registered reset
+    // Check ports gated by the reset pin, then by the registered reset
     quiet = core_reset_seen && cycle >= core_first_low && cycle <= core_last_low + 1;
-    if (quiet && (s_axis_tready || m_axis_tvalid))
-      error($sformatf("tready %0d tvalid %0d during core reset", s_axis_tready, m_axis_tvalid));
-    if (core_reset_seen && !core_in_reset && cycle == core_last_low + 2 && !s_axis_tready)
-      error("s_axis_tready not high in the second cycle after core reset");
+    if (!core_rst_n && (s_axis_tready || m_axis_tvalid || m_axis_tlast))
+      error($sformatf("s_axis_tready %0d m_axis_tvalid %0d m_axis_tlast %0d at an edge that samples core_rst_n low",
+                      s_axis_tready, m_axis_tvalid, m_axis_tlast));
+    else if (quiet && (s_axis_tready || m_axis_tvalid))
+      error($sformatf("s_axis_tready %0d m_axis_tvalid %0d in the cycle after core reset", s_axis_tready,
+                      m_axis_tvalid));
 
     // Check output stream protocol
     if (core_reset_seen && cycle > core_last_low + 1 && !core_in_reset) begin
@@ -785,9 +845,10 @@ module wse_engine_tb;
       latency_out_cycle = cycle;
 
     // Score transfers
+    beat_taken = s_axis_tvalid && s_axis_tready;
     if (m_axis_tvalid && m_axis_tready)
       score_output(n, m_axis_tdata, m_axis_tlast);
-    if (s_axis_tvalid && s_axis_tready) begin
+    if (beat_taken) begin
       record_input(n, s_axis_tdata, s_axis_tlast);
       source_accepted = 1'b1;
     end
@@ -804,20 +865,34 @@ module wse_engine_tb;
     int  start;
     bit  quiet;
     bit  active;
+    bit  driven;
+    logic [7:0] previous;
 
     start = n - 2;
+    previous = axi_ports_now;
     quiet = axi_reset_seen && start >= axi_first_low && (axi_in_reset || start <= axi_last_low + 2);
-    active = axi_reset_seen && !quiet;
+    active = axi_reset_seen && !quiet && axi_rst_n;
+    axi_ports_now = {s_axil_awvalid, s_axil_awready, s_axil_wvalid, s_axil_wready, s_axil_arvalid,
+                     s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+    driven = s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid;
 
-    if (quiet && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+    // Check ports gated by the reset pin, then by the registered reset
+    if (!axi_rst_n && driven)
+      error($sformatf("awready %0d wready %0d arready %0d bvalid %0d rvalid %0d at an edge that samples axi_rst_n low",
+                      s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    else if (quiet && driven)
       error("AXI4-Lite ready or valid high during AXI reset");
     if (active)
       monitor_axi_channels(n);
 
     // Track AXI reset
     if (!axi_rst_n) begin
-      if (!axi_in_reset)
+      if (!axi_in_reset) begin
         axi_first_low = n;
+        axi_ports_before = previous;
+        axi_ports_first = axi_ports_now;
+        settle_hidden_start();
+      end
       axi_in_reset = 1'b1;
       axi_reset_seen = 1'b1;
       axi_last_low = n;
@@ -911,6 +986,7 @@ module wse_engine_tb;
     monitor_core(edge_count);
     if (axi_clk)
       monitor_axi(edge_count);
+    check_admission(edge_count);
     if (edge_count > WATCHDOG_CYCLES) begin
       $display("ERROR cycle %0d: watchdog expired", edge_count);
       $display("BENCH FAIL");
@@ -1160,25 +1236,25 @@ module wse_engine_tb;
       write_register(ADDR_COEF0 + 8'(4 * d), coef_register(settings, d));
   endtask
 
-  task automatic start(output logic [1:0] resp, input int at_cycle = 0);
-    axi_write(ADDR_CTRL, 32'h1, 4'h1, resp, at_cycle);
+  task automatic start(output logic [1:0] resp, input int at_cycle = 0, input bit with_join = 1'b0);
+    axi_write(ADDR_CTRL, with_join ? CTRL_START | CTRL_JOIN : CTRL_START, 4'h1, resp, at_cycle);
   endtask
 
-  task automatic start_expect(logic [1:0] expected);
+  task automatic start_expect(logic [1:0] expected, bit with_join = 1'b0);
     logic [1:0] resp;
-    start(resp);
+    start(resp, 0, with_join);
     if (resp !== expected)
       error($sformatf("START answered %0d, expected %0d", resp, expected));
   endtask
 
   // Write START as soon as STATUS shows room for a command
-  task automatic start_when_free();
+  task automatic start_when_free(bit with_join = 1'b0);
     logic [31:0] status;
     logic [1:0]  resp;
     for (int attempt = 0; attempt < 4000; attempt++) begin
       read_register(ADDR_STATUS, status);
       if (!status[1] && !status[2]) begin
-        start(resp);
+        start(resp, 0, with_join);
         if (resp !== RESP_OKAY)
           error($sformatf("START with room for a command answered %0d", resp));
         return;
@@ -1466,6 +1542,209 @@ module wse_engine_tb;
     return (after % 2 == 1) ? after : after + 1;
   endfunction
 
+  // Drop core_rst_n shortly after edge `after`, inside its pin budget
+  task automatic core_reset_after(int after, int length, output int last_low);
+    core_reset_from = after;
+    core_reset_until = after + length;
+    last_low = core_reset_until;
+    wait (edge_count == after);
+    #(CORE_PIN_DELAY);
+    core_rst_n = 1'b0;
+  endtask
+
+  // Drop axi_rst_n shortly after AXI edge `after`, inside its pin budget
+  task automatic axi_reset_after(int after, int length, output int last_low);
+    axi_reset_from = after;
+    axi_reset_until = after + 2 * length;
+    last_low = axi_reset_until;
+    wait (edge_count == after);
+    #(AXI_PIN_DELAY);
+    axi_rst_n = 1'b0;
+  endtask
+
+  // Reset both domains between the tests of one run
+  task automatic reset_both();
+    int from;
+
+    from = next_axi_cycle(edge_count + 2);
+    core_reset_from = from;
+    core_reset_until = from + 16;
+    axi_reset_from = from;
+    axi_reset_until = from + 18;
+    source_flush = 1'b1;
+    sink_ready_percent = 100;
+    sink_stall_until = 0;
+    golden_active = 1'b0;
+    latency_armed = 1'b0;
+    while (edge_count < axi_reset_until + RESET_SETTLE)
+      @(negedge core_clk);
+  endtask
+
+  // Abort every held tile
+  task automatic recover();
+    int last_low;
+
+    note("core reset to abort the held tiles");
+    core_reset(MIN_RESET, last_low);
+  endtask
+
+  // Wait until every taken tile has left, or abort them after a time-out
+  task automatic finish_tiles(int timeout, string what, output bit done);
+    int limit;
+
+    limit = edge_count + timeout;
+    while (!tiles_finished() && edge_count < limit)
+      @(negedge core_clk);
+    done = tiles_finished();
+    if (!done) begin
+      error($sformatf("%s: tile %0d of %0d not finished after %0d cycles, at row %0d column %0d", what,
+                      out_cmd, cmd_count, timeout, out_row, out_col));
+      recover();
+    end
+  endtask
+
+  task automatic wait_output(int command, int timeout, output bit done);
+    int limit;
+
+    limit = edge_count + timeout;
+    while (cmd_last_out[command] == NONE && edge_count < limit)
+      @(negedge core_clk);
+    done = cmd_last_out[command] != NONE;
+  endtask
+
+  task automatic wait_beats(int count, int timeout);
+    int limit;
+
+    limit = edge_count + timeout;
+    while (beat_data.size() < count && edge_count < limit)
+      @(negedge core_clk);
+    if (beat_data.size() < count)
+      error($sformatf("%0d input beats accepted after %0d cycles, expected %0d", beat_data.size(), timeout, count));
+  endtask
+
+  // Cycles that tiles of one settings set may take one after the other, drains included
+  function automatic int tile_budget(settings_t settings, int tiles);
+    return tiles * (int'(settings.height) * COLUMNS + cascade_latency(int'(settings.active)) +
+                    drain_cycles(int'(settings.active))) + 400;
+  endfunction
+
+  function automatic int first_row_edge(int serial);
+    foreach (row_edge[i])
+      if (row_serial[i] == serial)
+        return row_edge[i];
+    return NONE;
+  endfunction
+
+  // Queue a tile whose points are the output of a finished command
+  // Halo columns leave no output, so they keep the finished tile's input.
+  function automatic void push_follow_on(int command);
+    settings_t   settings;
+    int          active;
+    int          beats;
+    logic [47:0] point;
+
+    settings = cmd_settings[command];
+    active = int'(settings.active);
+    beats = row_beats(active);
+    for (int row = 0; row < int'(settings.height); row++)
+      for (int column = 0; column < COLUMNS; column++) begin
+        point = beat_data[cmd_base[command] + row * COLUMNS + column][47:0];
+        if (column >= 4 * active && column < COLUMNS - 4 * active)
+          point[31:0] = out_data[cmd_out_base[command] + row * beats + column - 4 * active][31:0];
+        push_beat(point, column == COLUMNS - 1);
+      end
+  endfunction
+
+  // Check that a tile waited for the previous one to drain
+  task automatic check_drained(int first_command, int second_serial, string what);
+    int gap;
+    int active;
+
+    active = int'(cmd_settings[first_command].active);
+    gap = first_row_edge(second_serial) - cmd_last_out[first_command];
+    if (cmd_last_out[first_command] == NONE || first_row_edge(second_serial) == NONE)
+      error($sformatf("%s: the tiles' beats were not all seen", what));
+    else if (gap < drain_cycles(active))
+      error($sformatf("%s: tile B's first beat %0d cycles after tile A's last, expected a drain of at least %0d",
+                      what, gap, drain_cycles(active)));
+    else
+      note($sformatf("%s: tile B's first beat %0d cycles after tile A's last", what, gap));
+  endtask
+
+  // Offer junk beats with no command for them, and expect none to be taken
+  task automatic hold_junk(int cycles, string when);
+    int taken;
+    int ready;
+    int valid;
+
+    taken = beat_data.size();
+    ready = 0;
+    valid = 0;
+    if (source_beat.size() == 0)
+      for (int i = 0; i < 16; i++)
+        push_beat(make_point(5, 0, i), random_below(2) == 1);
+    repeat (cycles) begin
+      @(negedge core_clk);
+      ready += int'(s_axis_tready);
+      valid += int'(s_axis_tvalid);
+    end
+    source_flush = 1'b1;
+    wait_cycles(2);
+    if (ready != 0 || beat_data.size() != taken) begin
+      error($sformatf("%s: s_axis_tready high in %0d of %0d cycles, %0d beats taken", when, ready, cycles,
+                      beat_data.size() - taken));
+      recover();
+    end else if (valid < cycles - 1) begin
+      error($sformatf("%s: s_axis_tvalid high in only %0d of %0d cycles", when, valid, cycles));
+    end else begin
+      note($sformatf("%s: s_axis_tready low for %0d cycles with s_axis_tvalid high", when, cycles));
+    end
+  endtask
+
+  // Write three STARTs as fast as the write channels allow, the third one `delay` cycles late
+  task automatic start_burst(int delay, output logic [1:0] resp [3], output int written [3]);
+    int sent;
+    int answered;
+    int offer_from;
+    int step;
+    bit fire;
+
+    axi_acquire(0);
+    s_axil_awaddr = ADDR_CTRL;
+    s_axil_wdata = CTRL_START | CTRL_JOIN;
+    s_axil_wstrb = 4'h1;
+    s_axil_bready = 1'b1;
+    sent = 0;
+    answered = 0;
+    offer_from = 0;
+    step = 0;
+    while (answered < 3 && step < 100) begin
+      s_axil_awvalid = sent < 3 && step >= offer_from;
+      s_axil_wvalid = s_axil_awvalid;
+      fire = s_axil_awvalid && s_axil_awready && s_axil_wready;
+      if (s_axil_bvalid && answered < 3) begin
+        resp[answered] = s_axil_bresp;
+        answered++;
+      end
+      axi_step();
+      step++;
+      if (fire) begin
+        written[sent] = write_edge;
+        sent++;
+
+        // The response takes the next cycle, and the bus is free in the one after
+        if (sent == 2)
+          offer_from = step + 1 + delay;
+      end
+    end
+    if (answered < 3)
+      error($sformatf("START burst: %0d writes and %0d responses", sent, answered));
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    axi_lock = 1'b0;
+  endtask
+
   // Spacing of output rows of the tiles with serials first..last
   task automatic row_spacing(int first, int last, output int rows, output int smallest, output int largest,
                              output int span);
@@ -1540,7 +1819,7 @@ module wse_engine_tb;
     program_settings(settings);
     start_expect(RESP_OKAY);
     if (tiles > 1)
-      start_expect(RESP_OKAY);
+      start_expect(RESP_OKAY, 1'b1);
     wait_status_busy();
     arm_latency();
     for (int t = 0; t < tiles; t++)
@@ -1548,7 +1827,7 @@ module wse_engine_tb;
     if (bubble_at != NONE)
       source_gap[bubble_at] = 1;
     for (int t = 2; t < tiles; t++)
-      start_when_free();
+      start_when_free(1'b1);
     wait_idle();
     check_latency(int'(settings.active));
   endtask
@@ -1574,6 +1853,8 @@ module wse_engine_tb;
     figure = updates_per_cycle(STAGES, rows, span);
     note($sformatf("%0d rows over %0d cycles", rows, span));
     $display("FIGURE updates_per_cycle %0.4f", figure);
+    if (figure < 2.4375)
+      error($sformatf("updates_per_cycle %0.4f below 2.4375 with JOIN set on the following STARTs", figure));
   endtask
 
   task automatic test_bubble();
@@ -1646,13 +1927,13 @@ module wse_engine_tb;
     settings_t   settings;
     logic [31:0] value;
     int          last_low;
-    int          accepted;
+    int          start_edge;
 
     // Mid-traffic
     settings = laplacian(6, STAGES);
     program_settings(settings);
     start_expect(RESP_OKAY);
-    start_expect(RESP_OKAY);
+    start_expect(RESP_OKAY, 1'b1);
     push_tile(settings);
     push_tile(settings);
     while (out_beats < 60)
@@ -1669,13 +1950,11 @@ module wse_engine_tb;
       push_beat(make_point(0, 0, i), 1'b0, 0, last_low);
     while (edge_count < last_low + 30)
       @(negedge core_clk);
-    if (beat_edge.size() != 8 || beat_edge[0] != last_low + 3 || beat_edge[7] != last_low + 10)
-      error($sformatf("after reset: %0d beats accepted, first at edge %0d, expected 8 from edge %0d",
-                      beat_edge.size(), beat_edge.size() > 0 ? beat_edge[0] : NONE, last_low + 3));
+    if (beat_edge.size() != 0 || s_axis_tready)
+      error($sformatf("after reset with no START: %0d beats accepted, s_axis_tready %0d", beat_edge.size(),
+                      s_axis_tready));
     else
-      note("first beat after reset accepted when tready rose, input FIFO took 8");
-    if (s_axis_tready)
-      error("s_axis_tready high with a full input FIFO");
+      note("beats offered after reset wait at the source until a START");
 
     // Registers survive, TILES_DONE cleared
     for (int d = 0; d < 5; d++)
@@ -1686,15 +1965,17 @@ module wse_engine_tb;
     if (value[31:16] != 0)
       error($sformatf("TILES_DONE %0d after core reset", value[31:16]));
 
-    // Clean tile takes the waiting beats first
-    source_flush = 1'b1;
-    wait_cycles(2);
+    // Next tile takes the waiting beats first
     settings = laplacian(1, STAGES);
     program_settings(settings);
     start_expect(RESP_OKAY);
-    for (int i = 8; i < COLUMNS; i++)
+    start_edge = write_edge;
+    for (int i = 12; i < COLUMNS; i++)
       push_beat(make_point(0, 0, i), i == COLUMNS - 1);
     wait_idle();
+    if (beat_edge.size() == 0 || beat_edge[0] != start_edge + 2)
+      error($sformatf("first waiting beat accepted at edge %0d, expected %0d after the START at edge %0d",
+                      beat_edge.size() > 0 ? beat_edge[0] : NONE, start_edge + 2, start_edge));
 
     // During a long output stall
     settings = laplacian(4, STAGES);
@@ -1935,7 +2216,7 @@ module wse_engine_tb;
     set[5] = laplacian(3, STAGES);
     program_settings(set[5]);
     start_expect(RESP_OKAY);
-    start_expect(RESP_OKAY);
+    start_expect(RESP_OKAY, 1'b1);
     wait_status_busy();
     mark = beat_data.size();
     push_tile(set[5]);
@@ -1945,7 +2226,7 @@ module wse_engine_tb;
     while (beat_data.size() < mark + 2 * COLUMNS + 16)
       @(negedge core_clk);
     write_register(ADDR_COEF0 + 8'd8, coef_register(set[6], 2));
-    start_when_free();
+    start_when_free(1'b1);
     push_tile(set[6]);
     wait_idle();
     check_run_has_no_gap(first, first + 1, STAGES);
@@ -2332,13 +2613,13 @@ module wse_engine_tb;
         error($sformatf("golden COEF%0d has bits outside its fields", i));
     start_expect(RESP_OKAY);
     if (tiles > 1)
-      start_expect(RESP_OKAY);
+      start_expect(RESP_OKAY, 1'b1);
     golden_active = 1'b1;
     golden_index = 0;
     for (int i = 0; i < inputs; i++)
       push_beat(golden_in[i][47:0], (i % COLUMNS) == COLUMNS - 1);
     for (int t = 2; t < tiles; t++)
-      start_when_free();
+      start_when_free(1'b1);
     wait_idle();
     golden_active = 1'b0;
     if (golden_index != outputs)
@@ -2347,43 +2628,459 @@ module wse_engine_tb;
       note($sformatf("%0d beats compared with the golden file", golden_index));
   endtask
 
+  task automatic test_join();
+    settings_t settings;
+    settings_t other;
+    int        active;
+    int        budget;
+    int        first;
+    int        tile_a;
+    bit        done;
+    logic [31:0] value;
+
+    active = 1;
+    settings = laplacian(2, active);
+    budget = tile_budget(settings, 2);
+    program_settings(settings);
+
+    // Joined tiles
+    note("tiles A and B with equal settings, B started with JOIN 1");
+    first = serial_next;
+    start_expect(RESP_OKAY);
+    start_expect(RESP_OKAY, 1'b1);
+    read_register(ADDR_CTRL, value);
+    push_tile(settings);
+    push_tile(settings);
+    finish_tiles(budget, "joined tiles", done);
+    if (done)
+      check_run_has_no_gap(first, first + 1, active);
+
+    // Dependent tile started after the whole output of the previous one
+    note("tile B started after tile A's last output beat, JOIN 0, input built from A's output");
+    start_expect(RESP_OKAY);
+    tile_a = cmd_count - 1;
+    push_tile(settings);
+    wait_output(tile_a, budget, done);
+    if (!done) begin
+      error($sformatf("tile A alone not finished after %0d cycles", budget));
+      recover();
+    end else begin
+      start_expect(RESP_OKAY);
+      push_follow_on(tile_a);
+      finish_tiles(budget, "tile B built from tile A's output", done);
+    end
+
+    // Dependent tile started while the previous one runs
+    note("tile B started while tile A runs, JOIN 0, B's input held back until A's output is complete");
+    start_expect(RESP_OKAY);
+    tile_a = cmd_count - 1;
+    first = serial_next;
+    push_tile(settings);
+    wait_beats(cmd_base[tile_a] + COLUMNS / 2, budget);
+    start_expect(RESP_OKAY);
+    if (cmd_last_in[tile_a] != NONE)
+      error("tile A's last input beat was taken before tile B's START");
+    wait_output(tile_a, budget, done);
+    if (!done) begin
+      error($sformatf("tile A stuck at row %0d column %0d for %0d cycles behind a START without JOIN", out_row,
+                      out_col, budget));
+      recover();
+    end else begin
+      if (beat_data.size() != cmd_base[tile_a + 1])
+        error($sformatf("%0d input beats of tile B taken before A's output was complete",
+                        beat_data.size() - cmd_base[tile_a + 1]));
+      note($sformatf("tile A's last beat left at edge %0d with tile B queued and none of its input sent",
+                     cmd_last_out[tile_a]));
+      push_follow_on(tile_a);
+      finish_tiles(budget, "tile B built from tile A's output", done);
+      if (done)
+        check_drained(tile_a, first, "queued tile without JOIN");
+    end
+
+    // Tile without JOIN whose input is already offered
+    note("tiles A and B with equal settings, B started with JOIN 0, both inputs offered");
+    first = serial_next;
+    start_expect(RESP_OKAY);
+    tile_a = cmd_count - 1;
+    start_expect(RESP_OKAY);
+    push_tile(settings);
+    push_tile(settings);
+    finish_tiles(budget, "tiles without JOIN", done);
+    if (done)
+      check_drained(tile_a, first + 1, "equal settings without JOIN");
+
+    // JOIN with other settings
+    note("tile B started with JOIN 1 and another COEF1");
+    other = settings;
+    other.coef[1] = settings.coef[1] + 16'd1;
+    first = serial_next;
+    start_expect(RESP_OKAY);
+    tile_a = cmd_count - 1;
+    write_register(ADDR_COEF0 + 8'd4, coef_register(other, 1));
+    start_expect(RESP_OKAY, 1'b1);
+    push_tile(settings);
+    push_tile(other);
+    finish_tiles(budget, "JOIN with other settings", done);
+    if (done)
+      check_drained(tile_a, first + 1, "JOIN with other settings");
+    write_register(ADDR_COEF0 + 8'd4, coef_register(settings, 1));
+
+    // JOIN after the last input point of the running tile
+    note("tile B started with JOIN 1 after tile A's last input point");
+    first = serial_next;
+    start_expect(RESP_OKAY);
+    tile_a = cmd_count - 1;
+    push_tile(settings);
+    wait_beats(cmd_base[tile_a] + int'(settings.height) * COLUMNS, budget);
+    wait_cycles(16);
+    start_expect(RESP_OKAY, 1'b1);
+    push_tile(settings);
+    finish_tiles(budget, "JOIN after the last input point", done);
+    if (done)
+      check_drained(tile_a, first + 1, "JOIN after the last input point");
+  endtask
+
+  task automatic test_full_start();
+    settings_t   settings;
+    logic [1:0]  resp [3];
+    int          written [3];
+    logic [31:0] value;
+    int          last_low;
+    int          budget;
+    int          errors_before;
+    bit          done;
+
+    settings = laplacian(1, 1);
+    budget = tile_budget(settings, 2);
+    program_settings(settings);
+    for (int delay = 0; delay <= 6; delay++) begin
+      errors_before = error_count;
+      core_reset(MIN_RESET, last_low);
+      write_register(ADDR_STATUS, 32'h100, 4'h2);
+
+      // Three STARTs, the third delayed by `delay` AXI cycles
+      start_burst(delay, resp, written);
+      note($sformatf("STARTs at edges %0d, %0d, %0d answered %0d, %0d, %0d", written[0], written[1], written[2],
+                     resp[0], resp[1], resp[2]));
+      if (resp[0] !== RESP_OKAY || resp[1] !== RESP_OKAY || resp[2] !== RESP_SLVERR)
+        error($sformatf("third START %0d AXI cycles late: responses %0d, %0d, %0d, expected OKAY, OKAY, SLVERR",
+                        delay, resp[0], resp[1], resp[2]));
+      if (written[1] - written[0] != 4 || written[2] - written[1] != 4 + 2 * delay)
+        error($sformatf("STARTs spaced %0d and %0d cycles, expected 4 and %0d", written[1] - written[0],
+                        written[2] - written[1], 4 + 2 * delay));
+      read_register(ADDR_STATUS, value);
+      if (!value[8] || value[1:0] != 2'b11)
+        error($sformatf("STATUS %08h after the refused START, expected START_REJECTED, BUSY and QUEUED", value));
+
+      // Offer a third tile that no command covers
+      for (int t = 0; t < 3; t++)
+        push_tile(settings);
+      finish_tiles(budget, "two tiles with a refused third START", done);
+      wait_cycles(100);
+      if (beat_data.size() != 2 * COLUMNS || source_beat.size() != COLUMNS)
+        error($sformatf("%0d beats taken and %0d left at the source, expected %0d and %0d", beat_data.size(),
+                        source_beat.size(), 2 * COLUMNS, COLUMNS));
+      read_register(ADDR_STATUS, value);
+      if (value[31:16] != 16'd2 || value[1:0] != 2'b00)
+        error($sformatf("STATUS %08h after the two tiles, expected TILES_DONE 2 and BUSY 0", value));
+      if (error_count == errors_before)
+        note($sformatf("third START %0d AXI cycles late refused, two tiles done, third tile's beats held", delay));
+      source_flush = 1'b1;
+      wait_cycles(2);
+    end
+  endtask
+
+  task automatic test_no_command_beats();
+    settings_t settings;
+    settings_t second;
+    int        mark;
+    int        start_edge;
+    int        last_low;
+    int        budget;
+    bit        done;
+
+    settings = laplacian(2, 1);
+    budget = tile_budget(settings, 2);
+    program_settings(settings);
+
+    // After the power-on reset
+    hold_junk(2000, "after reset with no START");
+    start_expect(RESP_OKAY);
+    push_tile(settings);
+    finish_tiles(budget, "tile after junk beats", done);
+
+    // After a core reset that aborts a tile in mid-row
+    start_expect(RESP_OKAY);
+    mark = cmd_base[cmd_count - 1];
+    push_tile(settings);
+    wait_beats(mark + COLUMNS + COLUMNS / 2, budget);
+    note("core reset in mid-row with the rest of the tile still offered");
+    core_reset(MIN_RESET, last_low, 1'b0);
+    if (beat_data.size() != 0)
+      error($sformatf("%0d beats taken in the first %0d cycles after the core reset", beat_data.size(), RESET_SETTLE));
+    hold_junk(2000, "after a core reset in mid-row");
+    start_expect(RESP_OKAY);
+    push_tile(settings);
+    finish_tiles(budget, "tile after an aborted one", done);
+
+    // Beats past the end of the only command's tile
+    note("beats offered past the end of the only command's tile");
+    settings = laplacian(1, 1);
+    program_settings(settings);
+    start_expect(RESP_OKAY);
+    mark = cmd_base[cmd_count - 1];
+    push_tile(settings);
+    for (int i = 0; i < 16; i++)
+      push_beat(make_point(0, 0, i), 1'b0);
+    finish_tiles(budget, "tile with extra beats behind it", done);
+    if (beat_data.size() != mark + COLUMNS)
+      error($sformatf("%0d beats taken for a tile of %0d", beat_data.size() - mark, COLUMNS));
+    hold_junk(300, "after the last beat of the only command");
+
+    // Two commands, one stream
+    note("beats of two commands offered as one stream");
+    start_expect(RESP_OKAY);
+    start_expect(RESP_OKAY);
+    push_tile(settings);
+    push_tile(settings);
+    finish_tiles(budget, "two commands", done);
+
+    // Second tile's beats offered before its START
+    note("beats of a 2-row tile offered behind a 1-row tile, before the 2-row tile's START");
+    second = laplacian(2, 1);
+    second.coef[2] = 16'sd1000;
+    start_expect(RESP_OKAY);
+    mark = cmd_base[cmd_count - 1];
+    push_tile(settings);
+    push_tile(second);
+    finish_tiles(budget, "first tile", done);
+    wait_cycles(200);
+    if (beat_data.size() != mark + COLUMNS)
+      error($sformatf("%0d beats of the 2-row tile taken before its START", beat_data.size() - mark - COLUMNS));
+    program_settings(second);
+    start_expect(RESP_OKAY);
+    start_edge = write_edge;
+    finish_tiles(budget, "2-row tile started late", done);
+    if (done && beat_edge[mark + COLUMNS] != start_edge + 2)
+      error($sformatf("first beat of the 2-row tile taken at edge %0d, expected %0d after its START at edge %0d",
+                      beat_edge[mark + COLUMNS], start_edge + 2, start_edge));
+    else if (done)
+      note($sformatf("2-row tile's first beat taken %0d cycles after its START", beat_edge[mark + COLUMNS] -
+                     start_edge));
+  endtask
+
+  task automatic test_reset_first_cycle();
+    settings_t   settings;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          last_low;
+    int          edge_at;
+    int          start_edge;
+    int          mark;
+    int          limit;
+    int          budget;
+    bit          done;
+
+    // Core reset in the first cycle of an input beat and of a held output beat
+    settings = laplacian(8, 1);
+    budget = tile_budget(settings, 1);
+    program_settings(settings);
+    start_expect(RESP_OKAY);
+    push_tile(settings);
+    mark = out_beats;
+    limit = edge_count + budget;
+    while (out_beats < mark + 40 && edge_count < limit)
+      @(negedge core_clk);
+    while (!m_axis_tvalid && edge_count < limit)
+      @(negedge core_clk);
+    m_axis_tready = 1'b0;
+    sink_stall_until = edge_count + 8;
+    edge_at = edge_count + 2;
+    core_reset_after(edge_at, MIN_RESET, last_low);
+    wait_cycles(2);
+    note($sformatf("core_rst_n fell after edge %0d: tvalid, tready, m_axis_tvalid %03b at edge %0d, %03b before",
+                   edge_at, core_ports_first, core_first_low, core_ports_before));
+    if (core_first_low != edge_at + 1 || core_ports_before != 3'b111 || !core_ports_first[2])
+      error("core reset did not meet a beat offered on each stream");
+    if (core_ports_first[1] || core_ports_first[0])
+      error("s_axis_tready or m_axis_tvalid high at the first edge of a core reset");
+
+    // Offer a new tile from the first cycle after the reset
+    source_flush = 1'b1;
+    wait_cycles(2);
+    push_tile(settings);
+    source_at[0] = last_low;
+    start(resp, next_axi_cycle(last_low - 1));
+    if (resp !== RESP_SLVERR || write_edge > last_low + 2)
+      error($sformatf("START at edge %0d after a core reset ending at %0d answered %0d, expected SLVERR by %0d",
+                      write_edge, last_low, resp, last_low + 2));
+    write_register(ADDR_STATUS, 32'h100, 4'h2);
+    if (beat_data.size() != 0)
+      error($sformatf("%0d beats taken after the core reset before a START", beat_data.size()));
+    start_when_free();
+    start_edge = write_edge;
+    finish_tiles(budget, "tile offered from the first cycle after a core reset", done);
+    if (done && beat_edge[0] != start_edge + 2)
+      error($sformatf("beat offered from edge %0d taken at edge %0d, expected %0d after the START at edge %0d",
+                      last_low, beat_edge[0], start_edge + 2, start_edge));
+    else if (done)
+      note($sformatf("beat offered from edge %0d taken at edge %0d, after the START at edge %0d", last_low,
+                     beat_edge[0], start_edge));
+
+    // AXI reset in the first cycle of a write
+    axi_acquire(0);
+    edge_at = edge_count + 2;
+    s_axil_awaddr = ADDR_HEIGHT;
+    s_axil_wdata = 32'd5;
+    s_axil_wstrb = 4'hF;
+    axi_reset_after(edge_at, 4, last_low);
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    axi_step();
+    axi_step();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    axi_lock = 1'b0;
+    note($sformatf("axi_rst_n fell after edge %0d: awvalid, awready, wvalid, wready %04b at edge %0d",
+                   edge_at, axi_ports_first[7:4], axi_first_low));
+    if (axi_first_low != edge_at + 2 || axi_ports_first[7] !== 1'b1 || axi_ports_first[5] !== 1'b1)
+      error("AXI reset did not meet an offered write");
+    if (axi_ports_first[6] || axi_ports_first[4])
+      error("awready or wready high at the first edge of an AXI reset");
+    axi_write(ADDR_HEIGHT, 32'd5, 4'hF, resp, last_low);
+    if (resp !== RESP_OKAY || write_edge != last_low + 6)
+      error($sformatf("write offered again after the AXI reset took effect at edge %0d with %0d, expected %0d",
+                      write_edge, resp, last_low + 6));
+    read_register(ADDR_HEIGHT, value);
+
+    // AXI reset in the first cycle of a read
+    axi_acquire(0);
+    edge_at = edge_count + 2;
+    s_axil_araddr = ADDR_HEIGHT;
+    axi_reset_after(edge_at, 4, last_low);
+    s_axil_arvalid = 1'b1;
+    axi_step();
+    axi_step();
+    s_axil_arvalid = 1'b0;
+    axi_lock = 1'b0;
+    note($sformatf("axi_rst_n fell after edge %0d: arvalid, arready %02b at edge %0d", edge_at,
+                   axi_ports_first[3:2], axi_first_low));
+    if (axi_first_low != edge_at + 2 || axi_ports_first[3] !== 1'b1)
+      error("AXI reset did not meet an offered read");
+    if (axi_ports_first[2])
+      error("arready high at the first edge of an AXI reset");
+    axi_read(ADDR_HEIGHT, value, last_low);
+    if (read_edge != last_low + 6 || value != 32'd1)
+      error($sformatf("read offered again after the AXI reset sampled at edge %0d and returned %0d, expected %0d and 1",
+                      read_edge, value, last_low + 6));
+
+    // AXI reset with both responses waiting
+    axi_acquire(0);
+    s_axil_awaddr = ADDR_ACTIVE;
+    s_axil_wdata = 32'd2;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = ADDR_ID;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_arvalid = 1'b1;
+    axi_step();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    edge_at = edge_count + 2;
+    axi_reset_after(edge_at, 4, last_low);
+    axi_step();
+    axi_step();
+    axi_lock = 1'b0;
+    note($sformatf("axi_rst_n fell after edge %0d with responses waiting: bvalid, rvalid %02b at edge %0d",
+                   edge_at, axi_ports_first[1:0], axi_first_low));
+    if (axi_first_low != edge_at + 2 || axi_ports_before[1:0] != 2'b11)
+      error("AXI reset did not meet a waiting write and read response");
+    if (axi_ports_first[1] || axi_ports_first[0])
+      error("bvalid or rvalid high at the first edge of an AXI reset");
+    axi_write(ADDR_ACTIVE, 32'd2, 4'hF, resp, last_low);
+    if (resp !== RESP_OKAY || write_edge != last_low + 6)
+      error($sformatf("write offered again after the AXI reset took effect at edge %0d with %0d, expected %0d",
+                      write_edge, resp, last_low + 6));
+    read_register(ADDR_ACTIVE, value);
+    read_register(ADDR_ID, value);
+
+    // Tile after both resets
+    settings = laplacian(2, 1);
+    program_settings(settings);
+    start_expect(RESP_OKAY);
+    push_tile(settings);
+    finish_tiles(tile_budget(settings, 1), "tile after the AXI resets", done);
+  endtask
+
   // Main
 
+  // Run each test as a process of its own. Verilator inlines every task into its process, and one process
+  // that holds every test takes many minutes to compile.
+  task automatic run_test(string name);
+    case (name)
+      "workload": fork test_workload(); join
+      "stalls": fork test_stalls(); join
+      "core_reset": fork test_core_reset(); join
+      "axi_reset": fork test_axi_reset(); join
+      "start_reset": fork test_start_reset(); join
+      "reg_writes": fork test_reg_writes(); join
+      "races": fork test_races(); join
+      "active_s": fork test_active_s(); join
+      "saturation": fork test_saturation(); join
+      "heights": fork test_heights(); join
+      "golden": fork test_golden(); join
+      "bubble": fork test_bubble(); join
+      "join": fork test_join(); join
+      "full_start": fork test_full_start(); join
+      "no_command_beats": fork test_no_command_beats(); join
+      "reset_first_cycle": fork test_reset_first_cycle(); join
+      default: error($sformatf("unknown test %s", name));
+    endcase
+
+    // Final checks
+    wait_cycles(20);
+    if (!tiles_finished())
+      error("tiles left unfinished at the end of the test");
+    if (source_beat.size() != 0)
+      error($sformatf("%0d input beats never accepted", source_beat.size()));
+    note($sformatf("%0d output beats checked, %0d errors", out_beats, error_count));
+  endtask
+
+  // A run can chain several tests, as in +test=heights+bubble
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string tests;
+    string names [$];
+    int    from;
+
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     registers_default();
     for (int f = 0; f < 4; f++)
       saturation_count[f] = 0;
 
-    $display("[0] %s: seed %0d, STAGES %0d", test_name, seed, STAGES);
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == "+") begin
+        names.push_back(tests.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    $display("[0] %s: seed %0d, STAGES %0d", tests, seed, STAGES);
     while (edge_count < axi_reset_until + RESET_SETTLE)
       @(negedge core_clk);
 
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "start_reset": test_start_reset();
-      "reg_writes": test_reg_writes();
-      "races": test_races();
-      "active_s": test_active_s();
-      "saturation": test_saturation();
-      "heights": test_heights();
-      "golden": test_golden();
-      "bubble": test_bubble();
-      default: error($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0) begin
+        note("both domains reset before the next test");
+        reset_both();
+      end
+      run_test(names[i]);
+    end
 
-    // Final checks
-    wait_cycles(20);
-    if (!tiles_finished())
-      error("tiles left unfinished at the end of the run");
-    if (source_beat.size() != 0)
-      error($sformatf("%0d input beats never accepted", source_beat.size()));
-    note($sformatf("%0d output beats checked, %0d errors", out_beats, error_count));
     if (error_count == 0)
       $display("BENCH PASS");
     else

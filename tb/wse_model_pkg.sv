@@ -12,6 +12,9 @@ package wse_model_pkg;
   localparam logic [7:0] ADDR_ACTIVE = 8'h10;
   localparam logic [7:0] ADDR_COEF0 = 8'h14;
 
+  localparam logic [31:0] CTRL_START = 32'h1;
+  localparam logic [31:0] CTRL_JOIN = 32'h2;
+
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
@@ -25,6 +28,11 @@ package wse_model_pkg;
   // Cascade latency from first accepted beat to first offered beat
   function automatic int cascade_latency(int active);
     return active * (STAGE_LAG + STAGE_DEPTH) + 4 * active + 3;
+  endfunction
+
+  // Zero-input cycles that push a tile's last output point out of the pipeline
+  function automatic int drain_cycles(int active);
+    return active * (4 * COLUMNS + STAGE_DEPTH);
   endfunction
 
   function automatic int row_beats(int active);
