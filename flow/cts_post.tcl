@@ -86,7 +86,8 @@ puts "cts_post: [llength $::clock_tree_nets] core_clk tree nets can take an SRAM
 
 # Hang each SRAM clock pin on a nearby tree net whose loads see the clock 10 ps before the mean of the stage's
 # registers, so that the SRAM leads its flops by less than the 20 ps that the write paths allow for. The SRAM's own
-# wire moves its arrival, so the aim is corrected by what was measured, for up to four rounds.
+# wire moves its arrival, so the aim is corrected by what was measured, for up to four rounds. Where no tree net lies
+# within 30 um of an SRAM, the reach is doubled until one does.
 set lead 10.0
 set ::sram_reach [ord::microns_to_dbu 30.0]
 set srams {}
@@ -118,7 +119,12 @@ proc pick_net {iterm wanted} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 721 "no core_clk tree net lies within reach of [[$iterm getInst] getName]/clk"
+    if {$::sram_reach > [ord::microns_to_dbu 240.0]} {
+      utl::error FLW 721 "no core_clk tree net lies within reach of [[$iterm getInst] getName]/clk"
+    }
+    set ::sram_reach [expr {2 * $::sram_reach}]
+    set best [pick_net $iterm $wanted]
+    set ::sram_reach [expr {$::sram_reach / 2}]
   }
   return $best
 }
