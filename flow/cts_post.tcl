@@ -86,10 +86,9 @@ puts "cts_post: [llength $::clock_tree_nets] core_clk tree nets can take an SRAM
 
 # Hang each SRAM clock pin on a nearby tree net whose loads see the clock 10 ps before the mean of the stage's
 # registers, so that the SRAM leads its flops by less than the 20 ps that the write paths allow for. The SRAM's own
-# wire moves its arrival, so the aim is corrected by what was measured, for up to four rounds. Where no tree net lies
-# within 30 um of an SRAM, the reach is doubled until one does.
+# wire moves its arrival, so the aim is corrected by what was measured. A net within 30 um is taken if its arrival is
+# within 10 ps of the aim, else the reach doubles up to 240 um.
 set lead 10.0
-set ::sram_reach [ord::microns_to_dbu 30.0]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [[$inst findITerm clk] getNet] eq "NULL"} {
@@ -103,78 +102,83 @@ proc pick_net {iterm wanted} {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_error 1e9
-  foreach entry $::clock_tree_nets {
-    lassign $entry net arrival points
-    set near 0
-    foreach point $points {
-      lassign $point found px py
-      if {abs($px - $x) + abs($py - $y) <= $::sram_reach} {
-        set near 1
-        break
+  foreach reach {30.0 60.0 120.0 240.0} {
+    set limit [ord::microns_to_dbu $reach]
+    foreach entry $::clock_tree_nets {
+      lassign $entry net arrival points
+      set near 0
+      foreach point $points {
+        lassign $point found px py
+        if {abs($px - $x) + abs($py - $y) <= $limit} {
+          set near 1
+          break
+        }
+      }
+      if {$near && abs($arrival - $wanted) < $best_error} {
+        set best $net
+        set best_error [expr {abs($arrival - $wanted)}]
       }
     }
-    if {$near && abs($arrival - $wanted) < $best_error} {
-      set best $net
-      set best_error [expr {abs($arrival - $wanted)}]
+    if {$best ne "" && $best_error <= 10.0} {
+      break
     }
   }
   if {$best eq ""} {
-    if {$::sram_reach > [ord::microns_to_dbu 240.0]} {
-      utl::error FLW 721 "no core_clk tree net lies within reach of [[$iterm getInst] getName]/clk"
-    }
-    set ::sram_reach [expr {2 * $::sram_reach}]
-    set best [pick_net $iterm $wanted]
-    set ::sram_reach [expr {$::sram_reach / 2}]
+    utl::error FLW 721 "no core_clk tree net lies within 240 um of [[$iterm getInst] getName]"
   }
   return $best
 }
 
-# A SRAM with no tree net late enough nearby gets a buffer of its own beside its clock pin.
+# Give each SRAM a clock buffer of its own, 3 um west of its clock pin, so that the tree net it hangs on can lie
+# further away without the SRAM seeing that net's slew.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set aim {}
-set lags {}
+set buffers {}
 foreach entry $srams {
   lassign $entry inst pin registers
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set name sram_clock_buffer_[dict size $buffers]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $iterm connect $output
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x - 3000}] $y
+  $buffer setPlacementStatus PLACED
+  dict set buffers $inst $buffer
   dict set aim $inst [expr {$registers - $lead}]
-  dict set lags $inst 0.0
 }
-set sram_buffers 0
+
+# Hang each buffer on the tree net whose loads see the clock closest to the aim less the buffer's own delay, then
+# correct the aim by what was measured.
+set buffer_delay 20.0
 set early -20.0
 set late 5.0
-for {set round 1} {$round <= 4} {incr round} {
-  foreach entry $srams {
-    lassign $entry inst pin registers
-    set iterm [$inst findITerm clk]
-    set lag [dict get $lags $inst]
-    set own [expr {[$iterm getNet] ne "NULL" && [string match sram_clock_buffer_* [[$iterm getNet] getName]]}]
-    if {$round == 1 || ($lag > $late && !$own)} {
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-      }
-      $iterm connect [sta::sta_to_db_net [pick_net $iterm [dict get $aim $inst]]]
-    } elseif {$lag < $early} {
-      lassign [$iterm getAvgXY] found x y
-      add_buffer [list $iterm] BUFx4_ASAP7_75t_L sram_clock_buffer_$sram_buffers [expr {$x - 3000}] $y
-      incr sram_buffers
+set retune [dict keys $buffers]
+for {set round 1} {$round <= 6 && [llength $retune] > 0} {incr round} {
+  foreach inst $retune {
+    set input [[dict get $buffers $inst] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
     }
+    $input connect [sta::sta_to_db_net [pick_net $input [expr {[dict get $aim $inst] - $buffer_delay}]]]
   }
   estimate_parasitics -placement
 
   # Check each SRAM against the window from 20 ps ahead of its stage's registers to 5 ps behind them.
-  set settled 1
+  set retune {}
   foreach entry $srams {
     lassign $entry inst pin registers
     set arrival [get_property $pin arrival_max_rise]
     set lag [expr {$arrival - $registers}]
-    dict set lags $inst $lag
-    puts [format "cts_post: round %d %s on %s at %.1f ps, %+.1f ps from its stage's registers" $round \
-      [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] $arrival $lag]
+    set source [[[dict get $buffers $inst] findITerm A] getNet]
+    puts [format "cts_post: round %d %s from %s at %.1f ps, %+.1f ps from its stage's registers" $round \
+      [get_full_name $pin] [$source getName] $arrival $lag]
     if {$lag > $late || $lag < $early} {
-      set settled 0
+      lappend retune $inst
       dict set aim $inst [expr {[dict get $aim $inst] - ($lag + $lead)}]
     }
-  }
-  if {$settled} {
-    break
   }
 }
 

@@ -257,9 +257,18 @@ def main():
     models = work / "asap7_cells.v"
     if run([str(root / "scripts" / "cell_models.sh"), str(models)], work / "cell_models.out", 600) != 0:
         fail("the cell models could not be built")
+    # Give every other clock-gate size and threshold voltage in the netlist the ICGx1 model under its own name,
+    # since the Liberty files give the clock gates no function
+    gate_model = (root / "sim" / "ICGx1_ASAP7_75t_L.sv").read_text()
+    gate_names = sorted(set(re.findall(r"\b(ICG\w+_ASAP7_75t_\w+)\s", netlist_path.read_text())) -
+                        {"ICGx1_ASAP7_75t_L"})
+    gate_models = work / "clock_gates.sv"
+    gate_models.write_text("// Clock-gate models, written by scripts/scan_shift/run.py from sim/ICGx1_ASAP7_75t_L.sv\n"
+                           + "".join(gate_model.replace("ICGx1_ASAP7_75t_L", name) for name in gate_names))
+    log(f"{len(gate_names)} more clock-gate cells modelled: {' '.join(gate_names)}")
     simulation = work / "scan_shift.vvp"
     sources = [scripts / "scan_shift_tb.sv", netlist_path, models, root / "sim" / "fakeram7_64x256.sv",
-               root / "sim" / "ICGx1_ASAP7_75t_L.sv"]
+               root / "sim" / "ICGx1_ASAP7_75t_L.sv", gate_models]
     status = run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-I", str(work), "-o", str(simulation)]
                  + [str(path) for path in sources], work / "compile.log", 1800, show=True)
     if status != 0:
