@@ -15,7 +15,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture clean
+.PHONY: synth floorplan place cts route final eco views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture clean
 
 synth:
 	$(ORFS) synth
@@ -34,6 +34,21 @@ route:
 
 final:
 	$(ORFS) finish
+
+# Repair the last timing misses on the routed database, reroute the touched nets, and rebuild the final report and
+# GDS in a variant of its own.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(ECO_VARIANT)
+ECO_HOLD_MARGIN ?= 15
+ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	ECO_INPUT=$(RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco
+	$(ORFS_ECO) do-6_report do-gds
 
 # Each Liberty view is written in a session that loads its own corner only.
 VIEWS := $(CURDIR)/build/views

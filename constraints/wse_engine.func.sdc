@@ -64,10 +64,11 @@ set_output_delay {*}$axi_arrival -min 0 $axil_out
 
 # Resets
 # Each reset comes from a register of its own clock at the integration level. Besides its pin flop it gates the
-# domain's ready and valid outputs through one AND gate, so the outside keeps less than half a period.
-set_input_delay {*}$core_arrival -max 300 [get_ports core_rst_n]
+# domain's ready and valid outputs through one AND gate, up to 240 um from the pin, so the outside keeps one
+# clock-to-output delay and a short wire.
+set_input_delay {*}$core_arrival -max 150 [get_ports core_rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
-set_input_delay {*}$axi_arrival -max 700 [get_ports axi_rst_n]
+set_input_delay {*}$axi_arrival -max 500 [get_ports axi_rst_n]
 set_input_delay {*}$axi_arrival -min 0 [get_ports axi_rst_n]
 
 # Scan

@@ -55,7 +55,7 @@ set_input_delay {*}$core_arrival -max 375 $stream_in
 set_input_delay {*}$core_arrival -min 0 $stream_in
 set_input_delay {*}$core_arrival -max 330 [get_ports m_axis_tready]
 set_input_delay {*}$core_arrival -min 0 [get_ports m_axis_tready]
-set_input_delay {*}$core_arrival -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -max 150 [get_ports core_rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
 set core_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$core_arrival -max 330 $core_out
@@ -67,5 +67,5 @@ set_input_delay {*}$axi_arrival -max 830 $axil_in
 set_input_delay {*}$axi_arrival -min 0 $axil_in
 set_output_delay {*}$axi_arrival -max 830 $axil_out
 set_output_delay {*}$axi_arrival -min 0 $axil_out
-set_input_delay {*}$axi_arrival -max 700 [get_ports axi_rst_n]
+set_input_delay {*}$axi_arrival -max 500 [get_ports axi_rst_n]
 set_input_delay {*}$axi_arrival -min 0 [get_ports axi_rst_n]

@@ -96,11 +96,11 @@ minimum delays are zero. Every port is assumed to be driven by a
      - south, middle third
    * - ``core_rst_n``
      - core_clk
-     - 300 ps
+     - 150 ps
      - south, beside ``core_clk``
    * - ``axi_rst_n``
      - axi_clk
-     - 700 ps
+     - 500 ps
      - south, beside ``axi_clk``
    * - ``scan_in``, ``scan_out``
      - both, shift mode

@@ -36,12 +36,12 @@ The parameter ``STAGES`` (2 to 4, default 3) sets the number of stages built.
      - in
      - 1
      - core_clk
-     - synchronous reset of the core domain, active low, at most 300 ps after core_clk
+     - synchronous reset of the core domain, active low, at most 150 ps after core_clk
    * - ``axi_rst_n``
      - in
      - 1
      - axi_clk
-     - synchronous reset of the AXI domain, active low, at most 700 ps after axi_clk
+     - synchronous reset of the AXI domain, active low, at most 500 ps after axi_clk
    * - ``s_axis_tdata``
      - in
      - 48

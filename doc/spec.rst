@@ -359,9 +359,11 @@ control state held for the whole run.
 The input FIFO takes a beat only for a command that the core holds, as the
 interface document describes in section Input stream. ``u_stream_in`` keeps
 the beat credit as the number of rows still owed to the held commands. A command
-adds its captured height when ``u_tile`` creates it, and the last beat of a
-row takes one row off a cycle later, which keeps ``s_axis_tvalid`` out of the
-adder. Every command brings whole rows, so the beat credit is 128 times this
+adds its height one cycle after ``u_tile`` creates it, from a copy registered on
+core_clk, which keeps the path from the axi_clk settings register out of the
+adder. The last beat of a row takes one row off a cycle later, which keeps
+``s_axis_tvalid`` out of the adder too. In the cycle between, the pending
+command counts as owing a row. Every command brings whole rows, so the beat credit is 128 times this
 count less the input column count, and it is above zero exactly when a row is
 owed. The count needs 17 bits (two commands of 65535 rows). Points in the FIFO
 go to the pipeline only while a tile runs.
@@ -659,18 +661,22 @@ typical-only SRAM model is derated by 10%.
    * - ``s_axil_*`` in and out
      - 830 ps outside of 1666 ps, so 811 ps inside
    * - ``core_rst_n`` in
-     - arrives at most 300 ps after core_clk
+     - arrives at most 150 ps after core_clk
    * - ``axi_rst_n`` in
-     - arrives at most 700 ps after axi_clk
+     - arrives at most 500 ps after axi_clk
 
 Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. Port
 budgets count from the mean clock arrival at the registers. Every output port
 comes from a flop and every input port goes to one. The reset pins also reach
 their domain's ready and valid outputs through one AND gate each (section
 Resets), and these are the only paths from an input port to an output port.
-The reset budgets leave 133 ps for that gate at ``s_axis_tready``, 178 ps at
-``m_axis_tvalid`` and 111 ps at the AXI4-Lite outputs. No multicycle path is planned, and any timing
-exception must carry a written reason.
+The reset budgets leave 283 ps for that path at ``s_axis_tready``, 328 ps at
+``m_axis_tvalid`` and 311 ps at the AXI4-Lite outputs, because the reset pins
+sit on the south edge and the stream ports on the west and east edges, up to
+240 um away. A reset comes from a register of the top level whose clock is
+balanced to the block's registers, so it arrives one clock-to-output delay and
+a short wire after the mean clock arrival. No multicycle path is planned, and
+any timing exception must carry a written reason.
 
 Reference model
 ===============

@@ -32,6 +32,8 @@ module wse_stream_in (
   logic [3:0]             count_next;
   logic [16:0]            rows_owed;
   logic [16:0]            rows_add;
+  logic                   pending;
+  logic [15:0]            pending_height;
   logic                   row_taken;
   logic                   owe_one;
   logic                   credit_keep;
@@ -79,25 +81,34 @@ module wse_stream_in (
   // Count the rows owed to the held commands. Every command brings whole rows,
   // so the beat credit is 128 times this count less the column count, and it
   // is above zero exactly when a row is owed. A finished row is taken off one
-  // cycle late, which keeps s_axis_tvalid out of the adder.
-  assign rows_add = command_load ? {1'b0, command_height} : 17'd0;
+  // cycle late, which keeps s_axis_tvalid out of the adder. A new command's
+  // height is registered before it is added, which keeps the path from the
+  // axi_clk settings register out of the adder.
+  always_ff @(posedge clk) begin
+    if (command_load)
+      pending_height <= command_height;
+  end
+
+  assign rows_add = pending ? {1'b0, pending_height} : 17'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rows_owed <= 17'd0;
       row_taken <= 1'b0;
+      pending <= 1'b0;
     end else begin
       rows_owed <= rows_owed - 17'(row_taken) + rows_add;
       row_taken <= push & beat_last;
+      pending <= command_load;
     end
   end
 
-  // Credit left without and with a beat taken. A new command owes at least one
-  // row, so neither flag waits for the sum. Only a row's last beat can use up
-  // the credit, and row_taken is always low in that cycle.
+  // Credit left without and with a beat taken. A new or pending command owes
+  // at least one row, so neither flag waits for the sum. Only a row's last beat
+  // can use up the credit, and row_taken is always low in that cycle.
   assign owe_one = row_taken ? rows_owed[16:1] != 16'd0 : rows_owed != 17'd0;
-  assign credit_keep = command_load | owe_one;
-  assign credit_push = command_load | ~beat_last | (rows_owed[16:1] != 16'd0);
+  assign credit_keep = command_load | pending | owe_one;
+  assign credit_push = command_load | pending | ~beat_last | (rows_owed[16:1] != 16'd0);
 
   // Track occupancy. The flags are formed for both outcomes of the handshake,
   // so that s_axis_tvalid only drives the last select.
