@@ -5,3 +5,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 03b,2026-12-20,b7cbbd3 RTL with the 0bac57e flow,cts,2.5,0,5.4,,,11326,58.6,8774 hold buffers; core_clk insertion 423.5 ps and skew 106.3 ps fail the limits
 04a,2026-12-20,b7cbbd3 RTL with the 0bac57e flow,global route,0.45,0,,0,,11384,58.7,792 more hold buffers; no hold violation left (figure not reported)
 04b,2026-12-20,b7cbbd3 RTL with the 0bac57e flow,detailed route,,,,,,,,stopped in the first pass at about 75% with 8808 violations open; no routed database
+04c,2026-12-20,0431ab3 RTL with the 0bac57e flow (FLOW_VARIANT=shiftfix),detailed route,-1.4,,4.7,0,,,59,cts 9734 hold buffers; global route 0 overflow and 644 more hold buffers; detailed route stopped in its first pass (80% with 10140 violations) to free memory for run 06
+05,2026-12-20,0431ab3 RTL with the 90a247d flow,cts,,,,,,,,tree trials only on the run 02e placement: core_clk 260.0 to 337.1 ps after sizing against 333.0 to 442.4 ps stock
+06,2026-12-20,47ff172 RTL with the 56525f9 flow,global route,-25.0,-47.1,,0,,20132,57,committed SDC of 23c6207; 11486 hold buffers at cts and 1921 at global route; check_clocks on 4_cts core_clk 355.7 ps and 83.7 ps (FAIL)

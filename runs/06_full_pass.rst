@@ -1,0 +1,96 @@
+====================================
+Run 06: first full pass to GDS
+====================================
+
+Run 06 took the RTL of 47ff172 (JOIN, input admission, reset-pin gating) from synthesis towards GDS with the new
+clock tree, on 8 threads, in ``FLOW_VARIANT=base``. The flow scripts changed twice while it ran, so the stages
+name their commit.
+
+Synthesis to placement (commit 90a247d)
+=======================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells after synthesis
+     - 56,236 (17,716 um2)
+   * - core, die
+     - 237.168 x 148.230 um, 241.488 x 152.550 um (53.9% at the floorplan)
+   * - scan
+     - 13,907 flops in 8 chains
+   * - placed design area
+     - 19,042 um2, 54%
+
+Clock tree
+==========
+
+The first attempt stopped in the post-CTS step::
+
+   [ERROR FLW-0721] no core_clk tree net lies within reach of g_stage\[0\].u_stage.u_sram_odd.u_macro/clk
+
+With the clock gates driving their registers directly, no tree net lay within 30 um of that SRAM's clock pin. The
+second attempt (0fc5711) widened the search and ran through the SRAM step, but the same SRAM found only late nets
+near it and stayed 46 ps behind its stage's registers, at 364.2 ps. That attempt was stopped before its repair had
+finished. The third (56525f9) gives each SRAM a BUFx12 beside its clock pin and moves the buffer's input between
+tree nets by measured arrival::
+
+   cts_balance: core_clk sinks from 271.9 to 364.0 ps, aiming at 305.0 ps
+   cts_balance: 446 clock gates sized, core_clk sinks now from 267.8 to 346.0 ps
+   cts_post: round 6 g_stage[1].u_stage.u_sram_even.u_macro/clk from clknet_3_1_0_core_clk at 271.9 ps, -33.4 ps ...
+   cts_post: 655 crossing pairs, axi_clk 212.8 ps short of centre
+   cts_post: 8 delay buffers on axi_clk, 2.8 ps from centre
+   [INFO RSZ-0046] Found 7772 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11486 hold buffers.
+
+Five SRAMs settled 17 ps ahead to 2 ps behind their registers. The stage-1 even SRAM stayed 33.4 ps ahead, which
+is 13 ps beyond the 20 ps that the write-path budget allows for. The check of the clocks on ``4_cts.odb``
+(placement parasitics, SS)::
+
+   check_clocks: FAIL core_clk insertion 355.7 ps (limit 350)
+   check_clocks: FAIL core_clk skew      83.7 ps (limit 80)
+   check_clocks: PASS axi_clk insertion 325.0 ps (limit 420)
+   check_clocks: PASS crossing skew 31.7 ps (limit 80)
+
+Hold repair and legalization moved the latest sinks by about 10 ps after the sizing step. From d730f42 on, the
+post-CTS step sizes the gates a second time on the legal placement.
+
+The repair left setup at -121.9 ps. Every failing path ran from a reset pin to a ready or valid output through the
+new gate, and from ``u_regs.tile_height`` into the row-count adder of ``u_stream_in``::
+
+   Startpoint: core_rst_n (input port clocked by core_clk)
+   Endpoint: s_axis_tready (output port clocked by core_clk)
+   ...  -121.9   slack (VIOLATED)
+   Startpoint: u_regs.tile_height[2]$_SDFFE_PN0P_ (rising edge-triggered flip-flop clocked by axi_clk)
+   Endpoint: u_stream_in.rows_owed[14]$_SDFF_PN0_ (rising edge-triggered flip-flop clocked by core_clk)
+   ...  -27.1   slack (VIOLATED)
+
+The reset pins stand on the south edge and the stream ports on the west and east edges, up to 240 um away, so the
+reset-to-port paths take about 250 ps. The budgets of 300 ps and 700 ps outside left 133 ps and 111 ps. They were
+reduced to 150 ps and 500 ps (23c6207), one clock-to-output delay and a short wire from a balanced top-level
+register. The row-count path crosses from axi_clk through three hold buffers on the settings register into a
+17-bit ripple adder. The RTL now registers the height on core_clk first (23c6207), which is the last RTL change
+that these runs called for.
+
+Global route
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - overflow
+     - 0 on every layer (M2 32.4%, M3 23.9%, M4 18.0%)
+   * - wire length
+     - 476,486 um
+   * - hold buffers added
+     - 1,921 (1,774 endpoints)
+   * - design area
+     - 20,132 um2, 57%
+   * - setup with the committed SDC of 23c6207
+     - WNS -25.0 ps, TNS -47.1 ps, two ``rows_owed`` endpoints only
+
+The flow itself still ran with the reset budgets of 300 ps and 700 ps, which are tighter than the committed ones,
+so its repair worked on those paths to no effect.
