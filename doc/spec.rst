@@ -565,11 +565,16 @@ M5 and M6. At the SS corner the insertion delay must stay within 350 ps and
 the skew within 80 ps, counted over every sink with the SRAM clock pins
 included.
 
-The SRAM clock pins are left off the tree during CTS and connected after it, at
-most 20 ps ahead of their stage's flops, so the rest of the tree keeps about
-60 ps of skew. The SRAM hold time of 50 ps (estimate, typical-only model, the
-same at every corner) is then met with about two hold buffers on each SRAM
-input, placed beside the write windows.
+The tree is built from the two clock pins only. Every clock gate is a strong
+SLVT ICG that drives its registers without a tree of its own, and after the
+tree is built each gate and each leaf buffer of the free-running registers is
+sized so that the middle of its sinks' arrivals comes closest to the median
+arrival. The SRAM clock pins are left off the tree during CTS. Each SRAM then
+gets a clock buffer of its own beside its pin, whose input is hung on the tree
+net that brings the SRAM within 20 ps ahead of and 5 ps behind its stage's
+flops. The SRAM hold time of 50 ps (estimate, typical-only model, the same at
+every corner) is then met with about two hold buffers on each SRAM input,
+placed beside the write windows.
 
 ``axi_clk`` is derived from core_clk by two outside the block, so its rising
 edges coincide with every other core_clk edge. It enters on the south edge and

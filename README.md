@@ -13,33 +13,31 @@ north edge).
 
 ## Status
 
-The block is **not signed off**, and the RTL is not frozen yet.
+The block is **not signed off**. The RTL is frozen at commit 23c6207: from there on, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The die outline at RTL freeze is
+241.488 x 152.550 um (die_area_um2 = 36839.0), core 237.168 x 148.230 um, the same in runs 06 and 07.
 
 Closed: the specification, the RTL at full size (STAGES = 3, six SRAMs), the self-checking testbench with its
-throughput figure, the constraints of both modes, and the flow through placement, which meets setup at 833 ps on
-the committed RTL. The sign-off command's function checks (design, bench, coverage, mutants, faults) and its early
-check on the placed database pass.
+throughput figure, the cases of the second plan reading (DR-18 to DR-23), the constraints of both modes, and the
+flow from synthesis through scan insertion, clock tree and global routing with no overflow (run 06). The sign-off
+command's function checks (lock, design, bench, coverage, mutants, faults) pass on the committed RTL.
 
-Open: the core_clk tree misses its insertion and skew limits (run 03b), detailed routing has not completed, so there
-is no GDS, no hand-off view and no full `signoff run` yet, and the routed runs 03 and 04 used the netlist from before
-commit 0431ab3. `signoff/pending` lists the known misses.
+Open: see the targets below and `signoff/pending`. The full `signoff run` of run 06 and the state of run 07 (the
+frozen RTL) are given in the section Full pass below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk period, placed setup at SS | 833 ps, WNS >= 0 | WNS +48.1 ps, TNS 0 | run 02e, 0431ab3 |
-| sustained updates per cycle (bench) | >= 2.4375 | 2.4375 | `signoff --only bench`, 0431ab3 |
-| cascade latency, ACTIVE_S = 1, 2, 3 | 532·A + 3 cycles | 535, 1067, 1599 | bench run `active_s`, 0431ab3 |
-| arithmetic latency per stage | 11 enabled cycles, equal in every stage | 11 | `tests/stage`, 0431ab3 |
-| cells (STAGES = 3) | about 51,000 | 56,177 after synthesis | run 02e, 0431ab3 |
-| starting utilisation, outline | 54%, 1.6:1 | 54.03%, 1.600, core 236.736 x 147.960 um | run 02e, 0431ab3 |
-| SLVT share | <= 32% of cells | 6.2% placed | run 02e, 0431ab3 |
-| enable and shadow fanout | <= 48 sinks | 25 placed | run 02e, 0431ab3 |
-| coverage, lines and branches | >= 90% | 100%, 100% | `signoff --only coverage`, 0431ab3 |
-| mutants caught | >= 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, a4e9e6a |
-| clock insertion, core_clk and axi_clk | 350 ps, 420 ps | 423.5 ps (FAIL), 382.1 ps | run 03b, b7cbbd3 RTL |
-| clock skew | 80 ps | 106.3 ps (FAIL) | run 03b, b7cbbd3 RTL |
-| static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS, routing | clean | not run yet | |
+| sustained updates per cycle (bench) | >= 2.4375 | 2.4375 | `signoff run --only bench`, 23c6207 |
+| cascade latency, ACTIVE_S = 1, 2, 3 | 532·A + 3 cycles | 535, 1067, 1599 | bench test `active_s`, 23c6207 |
+| arithmetic latency per stage | 11 enabled cycles in every stage | 11 at stage positions 0 to 3 | `tests/stage`, f7ed101 |
+| coverage, lines and branches | >= 90% | 348/348, 157/157 | `signoff run --only coverage`, 769dcb5 |
+| mutants caught | >= 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only mutants`, 769dcb5 |
+| cells (STAGES = 3) | about 51,000, at most 102,000 | 56,586 after synthesis | run 07, 23c6207 |
+| starting utilisation, outline | 54%, 1.6:1 | 54.1%, 1.600 | run 07, 23c6207 |
+| global route overflow | 0 | 0 | run 06, 47ff172 RTL |
+| clock insertion core_clk, axi_clk (SS, placement parasitics) | 350 ps, 420 ps | 355.7 ps (FAIL), 325.0 ps | run 06 `4_cts`, 56525f9 |
+| clock skew, crossing skew | 80 ps, 80 ps | 83.7 ps (FAIL), 31.7 ps | run 06 `4_cts`, 56525f9 |
+| setup at global route, committed SDC | WNS >= 0 | -25.0 ps on two row-count endpoints, fixed in RTL by 23c6207 | run 06, 47ff172 RTL |
 
 ## Tools
 
