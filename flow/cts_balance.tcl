@@ -1,8 +1,9 @@
 # Clock gate and leaf sizing
 
 # The tree builder balances its branches to within about 90 ps here, and most of the spread is in the clock gates,
-# whose delay follows the spread of their 32 registers. Each free-running leaf buffer and each core_clk clock gate is
-# sized in turn so that the middle of its sinks' arrival window comes closest to the median arrival of all sinks.
+# whose delay follows the spread of their 32 registers, and in tree buffers that drive registers directly. Each such
+# driver on core_clk is sized in turn so that its sinks' arrival window strays least from the median arrival of all
+# sinks. A driver whose sinks stay more than 15 ps early at its weakest size gets up to four delay buffers in front.
 proc sink_window {net} {
   set low 1e9
   set high -1e9
@@ -22,7 +23,7 @@ proc size_to_target {inst net masters target} {
   foreach master $masters {
     replace_cell $inst $master
     lassign [sink_window $net] low high
-    set error [expr {abs(($low + $high) / 2.0 - $target)}]
+    set error [expr {max($high - $target, $target - $low)}]
     if {$error < $best_error} {
       set best $master
       set best_error $error
@@ -39,41 +40,122 @@ proc core_clk_window {} {
   return [lsort -real $arrivals]
 }
 
+# Put a delay buffer in front of a driver's clock input, by odb at the driver's place.
+proc add_delay {inst pin_name index} {
+  set block [ord::get_db_block]
+  set driver [sta::sta_to_db_inst $inst]
+  set input [$driver findITerm $pin_name]
+  while {[$block findInst clock_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set name clock_delay_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 # Aim at the median arrival
 set arrivals [core_clk_window]
 set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 puts [format "cts_balance: core_clk sinks from %.1f to %.1f ps, aiming at %.1f ps" \
   [lindex $arrivals 0] [lindex $arrivals end] $target]
 
-# Size leaf buffers that drive registers only
-set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set count 0
-foreach inst [get_cells clkbuf_leaf_*core_clk*] {
-  set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
-  set gated 0
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      set gated 1
+# Give the registers that hang on an upper tree buffer beside other buffers or gates a leaf buffer of their own, so
+# that they can be sized and delayed apart from the branches below that buffer.
+set block [ord::get_db_block]
+set leaves 0
+foreach inst [get_cells clkbuf_*core_clk*] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]]
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      incr others
     }
   }
-  if {!$gated} {
-    size_to_target $inst $net $buffers $target
-    incr count
+  if {[llength $registers] > 0 && $others > 0} {
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found px py
+      incr x $px
+      incr y $py
+    }
+    while {[$block findInst clock_leaf_$leaves] ne "NULL"} {
+      incr leaves
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clock_leaf_$leaves]
+    set output [odb::dbNet_create $block clock_leaf_${leaves}_net]
+    $output setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $output
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $leaf setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+    $leaf setPlacementStatus PLACED
+    incr leaves
   }
 }
-puts "cts_balance: $count leaf buffers sized"
+if {$leaves > 0} {
+  estimate_parasitics -placement
+}
+puts "cts_balance: $leaves leaf buffers added for registers on upper tree buffers"
 
-# Size the core_clk clock gates
-set gates {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
-  ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-set count 0
+# Collect the tree buffers that drive registers only, and the core_clk clock gates
+set drivers {}
+foreach inst [concat [get_cells clkbuf_*core_clk*] [get_cells -quiet clock_leaf_*]] {
+  set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
+  set registers_only 1
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {![get_property $pin is_register_clock] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    lappend drivers [list $inst A Y {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+      BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+  }
+}
+set buffers [llength $drivers]
 foreach inst [get_cells -hierarchical *u_icg] {
   if {![string match u_regs.* [get_full_name $inst]]} {
-    size_to_target $inst [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]] $gates $target
-    incr count
+    lappend drivers [list $inst CLK GCLK {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+      ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}]
+  }
+}
+puts "cts_balance: sizing $buffers tree buffers and [expr {[llength $drivers] - $buffers}] clock gates"
+
+# Size each driver, then delay those still early
+set delays 0
+foreach entry $drivers {
+  lassign $entry inst input output masters
+  set net [get_nets -of_objects [get_pins [get_full_name $inst]/$output]]
+  size_to_target $inst $net $masters $target
+  for {set added 0} {$added < 4} {incr added} {
+    lassign [sink_window $net] low high
+    if {$high >= $target - 15.0} {
+      break
+    }
+    add_delay $inst $input $delays
+    incr delays
+    estimate_parasitics -placement
+    size_to_target $inst $net $masters $target
   }
 }
 set arrivals [core_clk_window]
-puts [format "cts_balance: %d clock gates sized, core_clk sinks now from %.1f to %.1f ps" $count \
+puts [format "cts_balance: %d delay buffers added, core_clk sinks now from %.1f to %.1f ps" $delays \
   [lindex $arrivals 0] [lindex $arrivals end]]
