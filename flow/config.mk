@@ -70,6 +70,3 @@ export FLOW_SDC = $(DESIGN_HOME)/flow/flow.sdc
 # The floorplan stores the routing layers in the database, so global route applies them again.
 export FASTROUTE_TCL = $(DESIGN_HOME)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/fastroute.tcl
-
-# Final report
-export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/final_corners.tcl
