@@ -155,7 +155,7 @@ built.
        sinks per copy.
      - ``scripts/check_fanout`` on the scan-inserted and final netlists, SI
        counted
-     - passes on the placed design of run 02e (25 sinks at most), not yet measured on a routed netlist
+     - passes on the routed run 06 (25 sinks at most, SI counted)
    * - DR-16
      - A small axi_clk tree near 100 ps against core_clk near 300 ps at the
        crossing registers needs about 115 ps of hold padding at FF on 120 to
@@ -165,7 +165,7 @@ built.
        core_clk.
      - ``scripts/check_clocks`` (skew between the clocks), ``signoff run``
        timing (FF hold)
-     - crossing skew 25.9 ps in run 03b, FF hold with extracted parasitics not run yet
+     - crossing skew 68.2 ps on the routed run 06 (extracted, SS), within 80 ps
    * - DR-17
      - Feeding each rail over whole M9 pins leaves out the drop along M9 from
        the bumps, 1.3 to 2.7% of the supply.

@@ -72,8 +72,17 @@ proc remove_drivers {net} {
 
 # Stitch each chain from its scan_in port through SI and QN.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set previous [port_net "scan_in\[$chain\]"]
+  # Buffer the scan_in port beside its pin, since the flow buffered the ports before the chains existed.
+  set port [port_net "scan_in\[$chain\]"]
+  set pin_box [[lindex [$port getBTerms] 0] getBBox]
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffer_${chain}_net"]
+  [$input_buffer findITerm A] connect $port
+  [$input_buffer findITerm Y] connect $previous
+  $input_buffer setLocation [$pin_box xMin] [$core yMin]
+  $input_buffer setPlacementStatus PLACED
   foreach entry [lindex $orders $chain] {
     set flop [lindex $entry 2]
     set si [$flop findITerm SI]
