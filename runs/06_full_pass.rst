@@ -94,3 +94,33 @@ Global route
 
 The flow itself still ran with the reset budgets of 300 ps and 700 ps, which are tighter than the committed ones,
 so its repair worked on those paths to no effect.
+
+Detailed route and final
+========================
+
+Detailed routing took 80.5 minutes on 8 threads (21 GB) and converged in its fourth pass::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 13282 violations.
+   ...
+       Completing 100% with 0 violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The routed block has 372,262 um of signal wire and 654,775 vias, and a design area of 20,132 um2 (57%) with
+68,857 standard cells besides fill, decap and taps. The flow's own per-corner hook of the final report then stopped
+OpenROAD with signal 11, after ``6_final.odb``, ``.v``, ``.def`` and ``.spef`` had been written, so the GDS was
+streamed by ``make do-gds`` on its own. The hook was dropped (df15cce).
+
+The project's checks on the routed database (extracted parasitics, SS)::
+
+   check_clocks: PASS core_clk insertion 300.8 ps (limit 350)
+   check_clocks: PASS core_clk skew      76.1 ps (limit 80)
+   check_clocks: PASS axi_clk insertion 316.5 ps (limit 420)
+   check_clocks: PASS crossing skew 68.2 ps (limit 80)
+   check_fanout: worst 25 sinks, 0 flops over 48
+   check_vt: SLVT 3729 of 68857 standard cells, 5.42% (limit 32%)
+   scan_shift: 13907 of 13907 scan flops are on the chains ... RESULT PASS   (on 5_1_grt)
+
+The placement estimate of run 06's tree (355.7 ps, 83.7 ps) was pessimistic against the extracted figures, which
+meet both limits.

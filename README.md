@@ -22,8 +22,10 @@ throughput figure, the cases of the second plan reading (DR-18 to DR-23), the co
 flow from synthesis through scan insertion, clock tree and global routing with no overflow (run 06). The sign-off
 command's function checks (lock, design, bench, coverage, mutants, faults) pass on the committed RTL.
 
-Open: see the targets below and `signoff/pending`. The full `signoff run` of run 06 and the state of run 07 (the
-frozen RTL) are given in the section Full pass below.
+Open: `signoff run` of run 06 fails on setup (one RTL path, fixed at freeze), hold on the scan_in paths, clock-pin
+slew, one unbuffered scan port and the IR drop of both rails; `signoff/pending` lists each with its figure and
+cause. The frozen RTL has not been through the whole flow yet (run 07 stopped short of sign-off). The section
+Full pass below gives every check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -35,9 +37,16 @@ frozen RTL) are given in the section Full pass below.
 | cells (STAGES = 3) | about 51,000, at most 102,000 | 56,586 after synthesis | run 07, 23c6207 |
 | starting utilisation, outline | 54%, 1.6:1 | 54.1%, 1.600 | run 07, 23c6207 |
 | global route overflow | 0 | 0 | run 06, 47ff172 RTL |
-| clock insertion core_clk, axi_clk (SS, placement parasitics) | 350 ps, 420 ps | 355.7 ps (FAIL), 325.0 ps | run 06 `4_cts`, 56525f9 |
-| clock skew, crossing skew | 80 ps, 80 ps | 83.7 ps (FAIL), 31.7 ps | run 06 `4_cts`, 56525f9 |
-| setup at global route, committed SDC | WNS >= 0 | -25.0 ps on two row-count endpoints, fixed in RTL by 23c6207 | run 06, 47ff172 RTL |
+| clock insertion core_clk, axi_clk (SS, extracted) | 350 ps, 420 ps | 300.8 ps, 316.5 ps | run 06 routed, `make clocks` |
+| clock skew, crossing skew (SS, extracted) | 80 ps, 80 ps | 76.1 ps, 68.2 ps | run 06 routed, `make clocks` |
+| clock-pin slew at TT (sign-off) | 60 ps | 192.2 ps (FAIL, 6,776 of 13,907 pins) | run 06, `signoff run` |
+| setup, every mode and corner (sign-off) | >= 0 | -54.5 ps on 5 row-count endpoints (FAIL), fixed in RTL by 23c6207 | run 06, `signoff run` |
+| hold, every mode and corner (sign-off) | >= 0 | -28.1 ps at SS, -10.0 ps at TT on scan_in paths (FAIL) | run 06, `signoff run` |
+| detailed route, antennas | 0 | 0 violations, 0 antenna violations | run 06 |
+| static IR drop VDD, VSS | 3% | 5.31%, 10.11% (FAIL) | run 06, `signoff run` |
+| enable and shadow fanout | <= 48 sinks | 25 | run 06 routed, `make fanout` |
+| SLVT share | <= 32% of cells | 5.42% | run 06 routed, `make vt` |
+| scan shift through all 8 chains | every bit | 13,907 flops, 0 wrong | run 06 `5_1_grt`, `make scan-shift` |
 
 ## Tools
 
