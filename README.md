@@ -48,6 +48,27 @@ Full pass below gives every check.
 | SLVT share | <= 32% of cells | 5.42% | run 06 routed, `make vt` |
 | scan shift through all 8 chains | every bit | 13,907 flops, 0 wrong | run 06 `5_1_grt`, `make scan-shift` |
 
+## Full pass
+
+`signoff run signoff/wse_engine.toml` ran with every check in both modes (func, shift) and at SS, TT and FF on run
+06 (RTL 47ff172, flow 56525f9, routed with no violation). Its verdict is SIGNOFF FAIL: 23 checks passed, and
+rtl, structure, ir, slack, clocks, electrical and record failed. An excerpt of its output is in
+`runs/06_signoff.txt`, and the record of the run in `runs/06_full_pass.rst`.
+
+| check | result on run 06 | state now |
+|---|---|---|
+| lock, design, bench, coverage, mutants, faults, goals | pass (bench 2.4375 updates per cycle) | pass on 23c6207 |
+| gatesim, size, equiv, crossings | pass | |
+| placement, macros, grid, routing, lvs, drc, parasitics, corners | pass (DRC on 80 of 400 windows; no LVS deck for ASAP7, the metal was traced) | |
+| power, sdc, constrained, exceptions | pass (86.8 mW at TT on the workload) | |
+| structure | tied response bits and unused address and data bits were not listed | passes with `[[allow]]` (`--only structure` on run 06) |
+| rtl | 165 registers differ: the layout is of 47ff172, the RTL now of 23c6207 | open until the frozen RTL is routed |
+| slack | setup -54.5 ps (row count, fixed in RTL), hold -28.1 ps on scan_in paths | open; `make eco` repairs the hold paths |
+| clocks | clock-pin slew 192.2 ps at TT against 60 ps on 6,776 pins | open: the gates need a buffer level |
+| electrical | scan_in[6] without a port buffer | fixed in the stitch for rebuilds; `make eco` for run 06 |
+| ir | VDD 5.31%, VSS 10.11% against 3% | open: the upper grid needs more metal |
+| record | no figures recorded yet | open |
+
 ## Tools
 
 The project needs these tools on the path: `signoff` (the sign-off command; only its SIGNOFF PASS signs the block
