@@ -173,7 +173,7 @@ built.
      - Point sources on M9 at the bump grid stated in the specification,
        section Power grid and IR drop.
      - ``signoff run`` ir
-     - open, not run yet
+     - fails in run 06 sign-off: VDD 5.31%, VSS 10.11% against 3% (listed in signoff/pending)
    * - DR-18
      - A queued tile with equal settings joins the running one without a
        drain, so when its input is computed from the running tile's output
@@ -202,7 +202,8 @@ built.
        modes, and the same limit stated for the top level in the integration
        notes.
      - ``signoff run`` timing (both modes)
-     - constraints in dd48e9b, open until the full run
+     - run 06 sign-off: every crossing path meets setup and hold except 35 scan_in paths into axi_clk flops,
+       short of the added hold uncertainty by up to 28.1 ps (listed in signoff/pending)
    * - DR-21
      - After a core reset the input FIFO takes up to eight beats that belong to
        no command, so the next tile is shifted by eight columns.
@@ -218,7 +219,8 @@ built.
      - Every ready and valid output is also gated with its reset pin, and the
        pin budgets leave room for that gate.
      - ``+test=reset_first_cycle``, ``signoff run`` timing (reset pin to port)
-     - bench passes on 47ff172, timing open until the full run
+     - bench passes on 47ff172; the reset-to-port paths meet setup and hold in run 06 sign-off with the
+       budgets of 23c6207
    * - DR-23
      - The rule that chooses STAGES by the cell count nearest the estimate can
        choose two stages, which cannot reach the throughput goal.

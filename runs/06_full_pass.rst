@@ -124,3 +124,57 @@ The project's checks on the routed database (extracted parasitics, SS)::
 
 The placement estimate of run 06's tree (355.7 ps, 83.7 ps) was pessimistic against the extracted figures, which
 meet both limits.
+
+Sign-off
+========
+
+``signoff run signoff/wse_engine.toml -D variant=base`` ran every check in both modes and at SS, TT and FF (6
+jobs, 39 minutes). Verdict SIGNOFF FAIL, 23 checks passed::
+
+   FAIL  slack        fail setup/func/SS: -0.054544 ns ... u_regs.tile_height[2] to u_stream_in.rows_owed[14]; 5 endpoints
+                      fail hold/func/SS: -0.028111 ns ... scan_in[4] to u_regs.b_valid_q/SI; 24 endpoints
+                      fail hold/func/TT: -0.009965 ns ... scan_in[3] to axi_rst_q/SI; 11 endpoints (same in shift)
+   FAIL  clocks       fail slew/func/TT: 192.2 ps (at most 60) ...; 6776 of 13907 pins over
+   FAIL  electrical   fail port_buffers: scan_in[6]
+   FAIL  ir           fail drop/VDD: 5.3094 %, fail drop/VSS: 10.111 % (at most 3)
+   FAIL  structure    3 constant outputs and 17 unread inputs not listed
+   FAIL  rtl          165 of 14017 registers' next states differ from the RTL
+   ERROR record       runs/signoff.csv has no row for wse_engine
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - cause
+     - next step
+   * - setup -54.5 ps
+     - the axi_clk height runs through three hold buffers into the 17-bit row-count adder
+     - fixed in RTL at 23c6207 (registered height)
+   * - hold -28.1 ps on scan_in paths
+     - first flops of chains 3 and 4 are axi_clk flops behind a port timed on core_clk, with 28 ps of hold
+       uncertainty between the clocks
+     - ``make eco`` (hold repair with 5 ps margin on the routed database)
+   * - clock-pin slew 192.2 ps at TT
+     - each clock gate drives its 32 registers directly, and sizing chose weak gates for early groups. At SS the
+       median slew under ICGx2 gates was 110.5 ps, and 194.8 ps under the widest-spread ICGx8DC group
+     - a buffer level under every gate again, with the sizing and the delays on the leaf buffers
+   * - scan_in[6] without a buffer
+     - the flow buffers ports before the chains exist
+     - buffered in the stitch (270895d), ``make eco`` for run 06
+   * - IR drop 5.31% (VDD), 10.11% (VSS)
+     - 86.8 mW from 15 and 12 point sources on 1.6 um M9 straps at 21.6 um pitch, with M7 straps at the same
+       pitch; the worst VSS cell lies 34 um below the first VSS feed row
+     - more metal between M7 and M9 (wider or denser straps, more vias) and a run of the grid alone
+   * - structure
+     - tied response bits, unused address and data bits
+     - listed under ``[[allow]]``; ``--only structure`` then passes (7 of 7)
+   * - rtl
+     - the routed netlist is of 47ff172, the RTL of 23c6207
+     - route the frozen RTL
+   * - record
+     - no recorded figures
+     - ``--record`` at the first run that passes every other check
+
+The hand-off views of run 06 were written by ``make views`` (Liberty at SS and FF, each in its own session, from
+the functional SDC without ``set_driving_cell``, the LEF abstract, netlist, SPEF, GDS and both SDC files) into
+``build/views``; they are not committed.

@@ -8,3 +8,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 04c,2026-12-20,0431ab3 RTL with the 0bac57e flow (FLOW_VARIANT=shiftfix),detailed route,-1.4,,4.7,0,,,59,cts 9734 hold buffers; global route 0 overflow and 644 more hold buffers; detailed route stopped in its first pass (80% with 10140 violations) to free memory for run 06
 05,2026-12-20,0431ab3 RTL with the 90a247d flow,cts,,,,,,,,tree trials only on the run 02e placement: core_clk 260.0 to 337.1 ps after sizing against 333.0 to 442.4 ps stock
 06,2026-12-20,47ff172 RTL with the 56525f9 flow,global route,-25.0,-47.1,,0,,20132,57,committed SDC of 23c6207; 11486 hold buffers at cts and 1921 at global route; check_clocks on 4_cts core_clk 355.7 ps and 83.7 ps (FAIL)
+06,2026-12-20,47ff172 RTL with the 56525f9 flow,final,-54.5,,-28.1,0,0,10680,57,signoff run FAIL (23 passed; rtl structure ir slack clocks electrical record failed); router 0 violations; clock 300.8 ps and 76.1 ps extracted; IR 5.31% VDD and 10.11% VSS; 86.8 mW
+07,2026-12-20,23c6207 RTL with the c2d5c6c flow (FLOW_VARIANT=freeze),cts,,,,,,,54.1,56586 cells after synthesis; cts_balance 278.7 to 354.3 ps; 11954 hold buffers; stopped in the second sizing pass to free the machine for the run 06 ECO and CI
