@@ -64,14 +64,18 @@ views:
 	cp $(RESULTS)/6_final.gds $(VIEWS)/wse_engine.gds
 	cp constraints/wse_engine.func.sdc constraints/wse_engine.shift.sdc $(VIEWS)/
 
-# Rebuild from the sources to GDS and the hand-off views, then run sign-off and the project's own checks. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# Rebuild from the sources to GDS, repair the last timing misses by ECO, write the hand-off views, then run sign-off
+# and the project's own checks on the ECO result. Every step runs even when an earlier one fails, and the target
+# fails if any did.
 signoff: clean
 	$(MAKE) final
 	status=0; \
-	$(MAKE) views || status=1; \
-	signoff run signoff/wse_engine.toml || status=1; \
-	$(MAKE) xprop fanout vt clocks utilisation scan-shift check-faults unit-test || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	signoff run signoff/wse_engine.toml -D variant=$(ECO_VARIANT) || status=1; \
+	$(MAKE) fanout vt clocks CHECK_RESULTS=$(ECO_RESULTS) || status=1; \
+	$(MAKE) scan-shift CHECK_INPUT=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) xprop utilisation check-faults unit-test || status=1; \
 	exit $$status
 
 # Run through global placement and hold the result to the gate and to the floorplan targets.
@@ -130,6 +134,8 @@ picture:
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/wse_engine/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(FLOW_VARIANT)
+	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(ECO_VARIANT) \
+	  $(WORK_HOME)/objects/asap7/wse_engine/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(ECO_VARIANT)
 
 include scripts/checks.mk
 include tests/tests.mk

@@ -1,35 +1,42 @@
 # Clock gate and leaf sizing
 
-# The tree builder balances its branches to within about 90 ps here, and most of the spread is in the clock gates,
-# whose delay follows the spread of their 32 registers, and in tree buffers that drive registers directly. Each such
-# driver on core_clk is sized in turn so that its sinks' arrival window strays least from the median arrival of all
-# sinks. A driver whose sinks stay more than 15 ps early at its weakest size gets up to four delay buffers in front.
-proc sink_window {net} {
+# The tree builder balances its branches to within about 100 ps here. Each core_clk driver that ends a branch (a
+# buffer that drives registers only, or a clock gate with its subtree) is sized in turn so that the arrival window of
+# the registers below it strays least from the median arrival of all sinks, among the sizes that keep their clock
+# slew within 50 ps at SS. A driver whose registers stay more than 15 ps early at its weakest size gets up to four
+# delay buffers in front.
+proc group_window {pins} {
   set low 1e9
   set high -1e9
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    if {[get_property $pin is_register_clock] || [string match */CLK [get_full_name $pin]]} {
-      set arrival [get_property $pin arrival_max_rise]
-      set low [expr {min($low, $arrival)}]
-      set high [expr {max($high, $arrival)}]
-    }
+  set slew 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
-  return [list $low $high]
+  return [list $low $high $slew]
 }
 
-proc size_to_target {inst net masters target} {
+proc size_to_target {inst pins masters target} {
   set best ""
   set best_error 1e9
+  set fallback ""
+  set fallback_slew 1e9
   foreach master $masters {
     replace_cell $inst $master
-    lassign [sink_window $net] low high
+    lassign [group_window $pins] low high slew
+    if {$slew < $fallback_slew} {
+      set fallback $master
+      set fallback_slew $slew
+    }
     set error [expr {max($high - $target, $target - $low)}]
-    if {$error < $best_error} {
+    if {$slew <= 50.0 && $error < $best_error} {
       set best $master
       set best_error $error
     }
   }
-  replace_cell $inst $best
+  replace_cell $inst [expr {$best ne "" ? $best : $fallback}]
 }
 
 proc core_clk_window {} {
@@ -40,11 +47,33 @@ proc core_clk_window {} {
   return [lsort -real $arrivals]
 }
 
+# List the register clock pins below a net, through buffers and inverters.
+proc registers_below {net} {
+  set pins {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach current $front {
+      foreach pin [get_pins -of_objects $current -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        } elseif {[get_property $pin is_register_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
 # Put a delay buffer in front of a driver's clock input, by odb at the driver's place.
-proc add_delay {inst pin_name index} {
+proc add_delay {inst pin_name} {
   set block [ord::get_db_block]
   set driver [sta::sta_to_db_inst $inst]
   set input [$driver findITerm $pin_name]
+  set index 0
   while {[$block findInst clock_delay_$index] ne "NULL"} {
     incr index
   }
@@ -60,14 +89,8 @@ proc add_delay {inst pin_name index} {
   $buffer setPlacementStatus PLACED
 }
 
-# Aim at the median arrival
-set arrivals [core_clk_window]
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-puts [format "cts_balance: core_clk sinks from %.1f to %.1f ps, aiming at %.1f ps" \
-  [lindex $arrivals 0] [lindex $arrivals end] $target]
-
-# Give the registers that hang on an upper tree buffer beside other buffers or gates a leaf buffer of their own, so
-# that they can be sized and delayed apart from the branches below that buffer.
+# Give the registers that hang on a buffer of the ungated tree beside other buffers or gates a leaf buffer of their
+# own, so that they can be sized and delayed apart from the branches below that buffer.
 set block [ord::get_db_block]
 set leaves 0
 foreach inst [get_cells clkbuf_*core_clk*] {
@@ -115,9 +138,22 @@ if {$leaves > 0} {
 }
 puts "cts_balance: $leaves leaf buffers added for registers on upper tree buffers"
 
-# Collect the tree buffers that drive registers only, and the core_clk clock gates
+# Aim at the median arrival
+set arrivals [core_clk_window]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts [format "cts_balance: core_clk sinks from %.1f to %.1f ps, aiming at %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+# Collect the buffers that drive registers only, then the core_clk clock gates with their subtrees
+set buffer_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set gate_masters {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+  ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set drivers {}
-foreach inst [concat [get_cells clkbuf_*core_clk*] [get_cells -quiet clock_leaf_*]] {
+foreach inst [concat [get_cells clkbuf_*] [get_cells -quiet clock_leaf_*]] {
+  if {[string match *u_regs* [get_full_name $inst]] || [string match *axi_clk* [get_full_name $inst]]} {
+    continue
+  }
   set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
   set registers_only 1
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
@@ -126,34 +162,32 @@ foreach inst [concat [get_cells clkbuf_*core_clk*] [get_cells -quiet clock_leaf_
     }
   }
   if {$registers_only} {
-    lappend drivers [list $inst A Y {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-      BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+    lappend drivers [list $inst A [registers_below $net] $buffer_masters]
   }
 }
 set buffers [llength $drivers]
 foreach inst [get_cells -hierarchical *u_icg] {
   if {![string match u_regs.* [get_full_name $inst]]} {
-    lappend drivers [list $inst CLK GCLK {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
-      ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}]
+    lappend drivers [list $inst CLK [registers_below [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]]] \
+      $gate_masters]
   }
 }
-puts "cts_balance: sizing $buffers tree buffers and [expr {[llength $drivers] - $buffers}] clock gates"
+puts "cts_balance: sizing $buffers leaf buffers and [expr {[llength $drivers] - $buffers}] clock gates"
 
 # Size each driver, then delay those still early
 set delays 0
 foreach entry $drivers {
-  lassign $entry inst input output masters
-  set net [get_nets -of_objects [get_pins [get_full_name $inst]/$output]]
-  size_to_target $inst $net $masters $target
+  lassign $entry inst input pins masters
+  size_to_target $inst $pins $masters $target
   for {set added 0} {$added < 4} {incr added} {
-    lassign [sink_window $net] low high
+    lassign [group_window $pins] low high slew
     if {$high >= $target - 15.0} {
       break
     }
-    add_delay $inst $input $delays
+    add_delay $inst $input
     incr delays
     estimate_parasitics -placement
-    size_to_target $inst $net $masters $target
+    size_to_target $inst $pins $masters $target
   }
 }
 set arrivals [core_clk_window]
