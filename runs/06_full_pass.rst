@@ -178,3 +178,50 @@ jobs, 39 minutes). Verdict SIGNOFF FAIL, 23 checks passed::
 The hand-off views of run 06 were written by ``make views`` (Liberty at SS and FF, each in its own session, from
 the functional SDC without ``set_driving_cell``, the LEF abstract, netlist, SPEF, GDS and both SDC files) into
 ``build/views``; they are not committed.
+
+ECO on the routed database (run 06e)
+====================================
+
+``make eco`` (``flow/eco.tcl`` of 296a185, 8 threads) read ``6_final.odb`` with its extracted parasitics, buffered
+the one input port that met logic directly (scan_in[6]), repaired hold with a 5 ps margin and setup, legalized,
+destroyed the wires of the 436 nets whose pins had changed and routed them again::
+
+   eco: before repair
+   worst slack max -54.5
+   worst slack min -32.2
+   eco: 1 input ports buffered
+   [INFO RSZ-0046] Found 47 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 50 hold buffers.
+   [INFO RSZ-0051] Resized 8 instances: 2 up, 0 up match, 0 down, 6 VT
+   eco: 436 nets rerouted
+   [INFO DRT-0199]   Number of violations = 0.
+
+A first attempt with a 15 ps margin found 5,393 hold endpoints and was stopped, since most of them already met
+sign-off. Detailed routing of the ECO took 42 minutes (26.8 GB at its peak), most of it in pin access and the
+first pass over the whole die. The final report and GDS of ``FLOW_VARIANT=base_eco`` followed.
+
+``signoff run -D variant=base_eco`` (``runs/06e_signoff.txt``): setup +1.4 ps and hold +5.3 ps over both modes and
+all corners, 24 checks passed, and clocks (slew), ir, rtl and record stay open as listed. slack and electrical
+failed only on their pending rows, under which nothing failed any more, and those rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 06
+     - run 06e
+   * - setup WNS (all modes, corners)
+     - -54.5 ps
+     - +1.4 ps
+   * - hold WNS
+     - -28.1 ps
+     - +5.3 ps
+   * - unbuffered ports
+     - 1
+     - 0
+   * - cell area
+     - 10,680 um2
+     - 10,685 um2
+   * - wire length
+     - 372,262 um
+     - 372,310 um

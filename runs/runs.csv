@@ -10,3 +10,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 06,2026-12-20,47ff172 RTL with the 56525f9 flow,global route,-25.0,-47.1,,0,,20132,57,committed SDC of 23c6207; 11486 hold buffers at cts and 1921 at global route; check_clocks on 4_cts core_clk 355.7 ps and 83.7 ps (FAIL)
 06,2026-12-20,47ff172 RTL with the 56525f9 flow,final,-54.5,,-28.1,0,0,10680,57,signoff run FAIL (23 passed; rtl structure ir slack clocks electrical record failed); router 0 violations; clock 300.8 ps and 76.1 ps extracted; IR 5.31% VDD and 10.11% VSS; 86.8 mW
 07,2026-12-20,23c6207 RTL with the c2d5c6c flow (FLOW_VARIANT=freeze),cts,,,,,,,54.1,56586 cells after synthesis; cts_balance 278.7 to 354.3 ps; 11954 hold buffers; stopped in the second sizing pass to free the machine for the run 06 ECO and CI
+06e,2026-12-20,47ff172 RTL with the 56525f9 flow and the 296a185 ECO (FLOW_VARIANT=base_eco),eco,1.4,0,5.3,0,0,10685,57,signoff run FAIL only on stale pending rows (24 passed; clocks ir rtl record open); 50 hold buffers and 1 port buffer; 436 nets rerouted with 0 violations

@@ -9,7 +9,7 @@ to three time steps at constant memory bandwidth. Settings and tile commands arr
 ![placed wse_engine](runs/placed.png)
 
 The picture is the placed design of run 02e (three stage columns, west to east, each with its SRAM stack at the
-north edge).
+north edge). `runs/routed.png` shows the routed run 06, whose fill covers the core.
 
 ## Status
 
@@ -22,10 +22,11 @@ throughput figure, the cases of the second plan reading (DR-18 to DR-23), the co
 flow from synthesis through scan insertion, clock tree and global routing with no overflow (run 06). The sign-off
 command's function checks (lock, design, bench, coverage, mutants, faults) pass on the committed RTL.
 
-Open: `signoff run` of run 06 fails on setup (one RTL path, fixed at freeze), hold on the scan_in paths, clock-pin
-slew, one unbuffered scan port and the IR drop of both rails; `signoff/pending` lists each with its figure and
-cause. The frozen RTL has not been through the whole flow yet (run 07 stopped short of sign-off). The section
-Full pass below gives every check.
+Open: the best routed database is run 06 with its ECO (run 06e, `FLOW_VARIANT=base_eco`, RTL 47ff172). Its
+`signoff run` meets setup and hold in both modes at every corner and passes 24 checks; clock-pin slew, the IR drop
+of both rails, the match with the frozen RTL and the record of figures stay open, each in `signoff/pending` with
+its figure and cause. The frozen RTL and the committed clock-tree step (a buffered subtree under every gate,
+dbb4b71) have not been routed yet. The section Full pass below gives every check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -39,34 +40,33 @@ Full pass below gives every check.
 | global route overflow | 0 | 0 | run 06, 47ff172 RTL |
 | clock insertion core_clk, axi_clk (SS, extracted) | 350 ps, 420 ps | 300.8 ps, 316.5 ps | run 06 routed, `make clocks` |
 | clock skew, crossing skew (SS, extracted) | 80 ps, 80 ps | 76.1 ps, 68.2 ps | run 06 routed, `make clocks` |
-| clock-pin slew at TT (sign-off) | 60 ps | 192.2 ps (FAIL, 6,776 of 13,907 pins) | run 06, `signoff run` |
-| setup, every mode and corner (sign-off) | >= 0 | -54.5 ps on 5 row-count endpoints (FAIL), fixed in RTL by 23c6207 | run 06, `signoff run` |
-| hold, every mode and corner (sign-off) | >= 0 | -28.1 ps at SS, -10.0 ps at TT on scan_in paths (FAIL) | run 06, `signoff run` |
+| clock-pin slew at TT (sign-off) | 60 ps | 192.2 ps (FAIL, 6,778 of 13,907 pins) | run 06e, `signoff run` |
+| setup, every mode and corner (sign-off) | >= 0 | +1.4 ps (run 06: -54.5 ps on the row-count path, fixed in RTL by 23c6207) | run 06e, `signoff run` |
+| hold, every mode and corner (sign-off) | >= 0 | +5.3 ps (run 06: -28.1 ps on scan_in paths) | run 06e, `signoff run` |
 | detailed route, antennas | 0 | 0 violations, 0 antenna violations | run 06 |
-| static IR drop VDD, VSS | 3% | 5.31%, 10.11% (FAIL) | run 06, `signoff run` |
+| static IR drop VDD, VSS | 3% | 5.31%, 10.11% (FAIL) | run 06e, `signoff run` |
+| power on the bench workload (TT) | | 86.8 mW, 41.6 mW of it in the SRAMs (estimate) | run 06e, `signoff run` |
 | enable and shadow fanout | <= 48 sinks | 25 | run 06 routed, `make fanout` |
 | SLVT share | <= 32% of cells | 5.42% | run 06 routed, `make vt` |
 | scan shift through all 8 chains | every bit | 13,907 flops, 0 wrong | run 06 `5_1_grt`, `make scan-shift` |
 
 ## Full pass
 
-`signoff run signoff/wse_engine.toml` ran with every check in both modes (func, shift) and at SS, TT and FF on run
-06 (RTL 47ff172, flow 56525f9, routed with no violation). Its verdict is SIGNOFF FAIL: 23 checks passed, and
-rtl, structure, ir, slack, clocks, electrical and record failed. An excerpt of its output is in
-`runs/06_signoff.txt`, and the record of the run in `runs/06_full_pass.rst`.
+`signoff run signoff/wse_engine.toml` ran with every check in both modes (func, shift) and at SS, TT and FF, first
+on run 06 (RTL 47ff172, flow 56525f9, routed with no violation), then on its ECO (run 06e, `make eco`). Excerpts
+of both are in `runs/06_signoff.txt` and `runs/06e_signoff.txt`, and the record in `runs/06_full_pass.rst`.
 
-| check | result on run 06 | state now |
+| check | run 06 | run 06e (the best database) |
 |---|---|---|
-| lock, design, bench, coverage, mutants, faults, goals | pass (bench 2.4375 updates per cycle) | pass on 23c6207 |
-| gatesim, size, equiv, crossings | pass | |
-| placement, macros, grid, routing, lvs, drc, parasitics, corners | pass (DRC on 80 of 400 windows; no LVS deck for ASAP7, the metal was traced) | |
-| power, sdc, constrained, exceptions | pass (86.8 mW at TT on the workload) | |
-| structure | tied response bits and unused address and data bits were not listed | passes with `[[allow]]` (`--only structure` on run 06) |
-| rtl | 165 registers differ: the layout is of 47ff172, the RTL now of 23c6207 | open until the frozen RTL is routed |
-| slack | setup -54.5 ps (row count, fixed in RTL), hold -28.1 ps on scan_in paths | open; `make eco` repairs the hold paths |
-| clocks | clock-pin slew 192.2 ps at TT against 60 ps on 6,776 pins | open: the gates need a buffer level |
-| electrical | scan_in[6] without a port buffer | fixed in the stitch for rebuilds; `make eco` for run 06 |
-| ir | VDD 5.31%, VSS 10.11% against 3% | open: the upper grid needs more metal |
+| lock, design, bench, coverage, mutants, faults, goals | pass (bench 2.4375 updates per cycle) | pass |
+| gatesim, size, equiv, crossings, structure | pass, but structure failed on unlisted tied and unread ports | pass (ports listed under `[[allow]]`) |
+| placement, macros, grid, routing, lvs, drc, parasitics, corners | pass (DRC on 80 of 400 windows; no LVS deck for ASAP7, the metal was traced) | pass |
+| power, sdc, constrained, exceptions | pass (86.8 mW at TT on the workload) | pass |
+| slack | setup -54.5 ps (row count), hold -28.1 ps (scan_in paths) | pass: setup +1.4 ps, hold +5.3 ps |
+| electrical | scan_in[6] without a port buffer | pass |
+| clocks | clock-pin slew 192.2 ps at TT against 60 ps | open, as run 06 |
+| ir | VDD 5.31%, VSS 10.11% against 3% | open, as run 06 |
+| rtl | 165 registers differ: the layout is of 47ff172, the RTL now of 23c6207 | open, as run 06 |
 | record | no figures recorded yet | open |
 
 ## Tools
@@ -84,7 +84,8 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make test` | the reference-model, SRAM-model and stage tests |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, results in `build/flow/results/asap7/wse_engine/base` |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
-| `make signoff` | a clean rebuild to GDS, then `signoff run` and the project's own checks |
+| `make eco` | timing repair on the routed database, rerouted, in `FLOW_VARIANT=base_eco` |
+| `make signoff` | a clean rebuild to GDS, the ECO and the views, then `signoff run` on the ECO result and the project's own checks |
 | `make check-floorplan`, `make fanout`, `make vt`, `make utilisation`, `make xprop`, `make scan-shift` | the project's own checks on the latest database |
 | `signoff run signoff/wse_engine.toml` | the full sign-off run |
 
