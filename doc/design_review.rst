@@ -202,8 +202,8 @@ built.
        modes, and the same limit stated for the top level in the integration
        notes.
      - ``signoff run`` timing (both modes)
-     - run 06 sign-off: every crossing path meets setup and hold except 35 scan_in paths into axi_clk flops,
-       short of the added hold uncertainty by up to 28.1 ps (listed in signoff/pending)
+     - run 06 sign-off left 35 scan_in paths into axi_clk flops short by up to 28.1 ps; after the ECO (run
+       06e) every path between the clocks meets setup and hold in both modes
    * - DR-21
      - After a core reset the input FIFO takes up to eight beats that belong to
        no command, so the next tile is shifted by eight columns.
