@@ -259,13 +259,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# Size the gates once more on the legal placement, which moved the latest sinks by about 10 ps in run 06, and
-# legalize the resized gates. Global routing repairs hold again after this.
-source $::env(DESIGN_HOME)/flow/cts_balance.tcl
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -53,8 +53,9 @@ is 13 ps beyond the 20 ps that the write-path budget allows for. The check of th
    check_clocks: PASS axi_clk insertion 325.0 ps (limit 420)
    check_clocks: PASS crossing skew 31.7 ps (limit 80)
 
-Hold repair and legalization moved the latest sinks by about 10 ps after the sizing step. From d730f42 on, the
-post-CTS step sizes the gates a second time on the legal placement.
+Hold repair and legalization moved the latest sinks by about 10 ps after the sizing step. A second sizing pass on
+the legal placement (d730f42) and later changes to the tree were tried in runs 07 and 08 and then taken back, so
+the committed clock-tree step is that of this run again.
 
 The repair left setup at -121.9 ps. Every failing path ran from a reset pin to a ready or valid output through the
 new gate, and from ``u_regs.tile_height`` into the row-count adder of ``u_stream_in``::

@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 06,2026-12-20,47ff172 RTL with the 56525f9 flow,final,-54.5,,-28.1,0,0,10680,57,signoff run FAIL (23 passed; rtl structure ir slack clocks electrical record failed); router 0 violations; clock 300.8 ps and 76.1 ps extracted; IR 5.31% VDD and 10.11% VSS; 86.8 mW
 07,2026-12-20,23c6207 RTL with the c2d5c6c flow (FLOW_VARIANT=freeze),cts,,,,,,,54.1,56586 cells after synthesis; cts_balance 278.7 to 354.3 ps; 11954 hold buffers; stopped in the second sizing pass to free the machine for the run 06 ECO and CI
 06e,2026-12-20,47ff172 RTL with the 56525f9 flow and the 296a185 ECO (FLOW_VARIANT=base_eco),eco,1.4,0,5.3,0,0,10685,57,signoff run FAIL only on stale pending rows (24 passed; clocks ir rtl record open); 50 hold buffers and 1 port buffer; 436 nets rerouted with 0 violations
+08,2026-12-20,23c6207 RTL with the dbb4b71 flow (FLOW_VARIANT=freeze),cts,,,-31.3,,,,,buffered subtree under every gate; sinks 295.4 to 377.0 ps after sizing (placement parasitics); hold repair stopped with RSZ-0060 after 12564 buffers; flow returned to the run 06 tree

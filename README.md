@@ -25,8 +25,8 @@ command's function checks (lock, design, bench, coverage, mutants, faults) pass 
 Open: the best routed database is run 06 with its ECO (run 06e, `FLOW_VARIANT=base_eco`, RTL 47ff172). Its
 `signoff run` meets setup and hold in both modes at every corner and passes 24 checks; clock-pin slew, the IR drop
 of both rails, the match with the frozen RTL and the record of figures stay open, each in `signoff/pending` with
-its figure and cause. The frozen RTL and the committed clock-tree step (a buffered subtree under every gate,
-dbb4b71) have not been routed yet. The section Full pass below gives every check.
+its figure and cause. The frozen RTL has not been routed yet. A clock tree with a buffered subtree under every gate
+(run 08) stopped in hold repair at the buffer limit, so the flow keeps the tree of run 06. The section Full pass below gives every check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
