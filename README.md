@@ -19,14 +19,16 @@ from a report, a review or a failing test, named in its commit. The die outline 
 
 Closed: the specification, the RTL at full size (STAGES = 3, six SRAMs), the self-checking testbench with its
 throughput figure, the cases of the second plan reading (DR-18 to DR-23), the constraints of both modes, and the
-flow from synthesis through scan insertion, clock tree and global routing with no overflow (run 06). The sign-off
+flow from synthesis through scan insertion, clock tree, routing with no violation, an ECO stage and GDS (run 06
+and its ECO, run 06e). The sign-off
 command's function checks (lock, design, bench, coverage, mutants, faults) pass on the committed RTL.
 
 Open: the best routed database is run 06 with its ECO (run 06e, `FLOW_VARIANT=base_eco`, RTL 47ff172). Its
 `signoff run` meets setup and hold in both modes at every corner and passes 24 checks; clock-pin slew, the IR drop
 of both rails, the match with the frozen RTL and the record of figures stay open, each in `signoff/pending` with
 its figure and cause. The frozen RTL has not been routed yet. A clock tree with a buffered subtree under every gate
-(run 08) stopped in hold repair at the buffer limit, so the flow keeps the tree of run 06. The section Full pass below gives every check.
+(run 08) stopped in hold repair at the buffer limit, so the flow keeps the tree of run 06. The section Full pass
+below gives every check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
