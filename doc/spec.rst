@@ -497,11 +497,22 @@ Size
    * - core at 54% utilization
      - about 33,400 µm²
 
-The core is sized at 54% utilization counting the cells and the SRAMs. With a
-width-to-height ratio of 1.6:1 the height is √(33,400 / 1.6) = 144.5 µm, so
-the core is about 231 × 145 µm. The cell estimate includes about 3,200 hold buffers (two on each
-of the 264 inputs of each SRAM, see Clocks and scan). The outline is frozen
-for ``STAGES`` = 3 (section Design).
+The core is sized at 54% utilization counting the cells and the SRAMs. The
+die, which is the outline the top level sees, has a width-to-height ratio of
+1.6:1, and eight rows (2.16 µm) are left between core and die on every side for
+the pins. With n rows of 0.27 µm the die is 0.27·n + 4.32 µm high and 1.6 times
+that wide, and both edges fall on the row and site grid, because 1.6 × 0.27 µm
+is exactly eight sites of 0.054 µm. The row count is the one whose core area
+comes nearest to the 54% target while the die stays within the outline area
+frozen with the RTL (36,839 µm²). The cell estimate includes about 3,200 hold
+buffers (two on each of the 264 inputs of each SRAM, see Clocks and scan). The
+outline is frozen for ``STAGES`` = 3 (section Design).
+
+For the frozen RTL the synthesized cells (with the scan flops counted at their
+final size) and SRAMs take 19,002 µm², so 546 rows would give a die of
+242.784 × 151.740 µm = 36,840 µm², just above the frozen area. The floorplan
+therefore takes 545 rows: core 238.032 × 147.150 µm at 54.3%, die
+242.352 × 151.470 µm = 36,709 µm².
 
 Placement
 ---------
@@ -518,7 +529,7 @@ south-east corner, and the 48-bit stage bus passes below the stack into the
 next column.
 
 The stack is 2 × 46.8 + 2.04 = 95.6 µm tall, which leaves a south band of
-about 49 µm. It holds the stall root, the tile control, the AXI4-Lite block in
+about 51 µm. It holds the stall root, the tile control, the AXI4-Lite block in
 the middle third and the output FIFO in the south-east corner beside the
 stream-out pins. The input FIFO sits at the west edge.
 

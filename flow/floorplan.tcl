@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 54% utilization at 1.6 to 1 width to height.
+# Size the core for 54% utilization, with the die (the outline that the top level sees) at 1.6 to 1 width to
+# height. Eight rows between core and die are left for the pins. With n rows the die is n * row + 2 * margin high and
+# 1.6 times that wide; both edges then fall on the row and site grid, since 1.6 * 0.270 is 8 sites of 0.054 um.
 set utilization 0.54
 set aspect 1.6
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
@@ -30,17 +32,36 @@ foreach lib [$db getLibs] {
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set site_width [ord::dbu_to_microns [$site getWidth]]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
-
-# Leave eight rows between core and die for the pins.
 set margin [expr {8 * $row_height}]
+
+# Core area for n rows: (aspect * (n * row + 2 * margin) - 2 * margin) * n * row. Take the row count whose core area
+# lies nearest to the target, but keep the die within the outline area frozen with the RTL.
+set die_area_limit 36839.0
+proc core_for_rows {rows row_height site_width margin aspect} {
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
+  return [list $core_width $core_height]
+}
+set best_rows 0
+set best_error 1e30
+for {set rows 100} {$rows < 2000} {incr rows} {
+  lassign [core_for_rows $rows $row_height $site_width $margin $aspect] width height
+  set error [expr {abs($width * $height - $core_area)}]
+  set die_area [expr {($width + 2 * $margin) * ($height + 2 * $margin)}]
+  if {$error < $best_error && $die_area <= $die_area_limit} {
+    set best_rows $rows
+    set best_error $error
+  }
+}
+lassign [core_for_rows $best_rows $row_height $site_width $margin $aspect] core_width core_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.1f%% utilization)" \
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.1f%% utilization), die %.3f x %.3f um (%.4f to 1, %.1f um2)" \
   $cell_area $sram_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}] \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]

@@ -47,6 +47,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Make the die 4 um taller, which takes it off 1.6 to 1.
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {int([$die yMax] + [ord::microns_to_dbu 4.0])}]]
+puts "break_layout: die made 4 um taller"
+
 write_db $::env(BROKEN_OUTPUT)
 
 # Add a constraint on a port that does not exist.

@@ -52,10 +52,13 @@ report utilization [expr {abs($utilization - 54.0) <= 1.0}] \
   [format "%.2f%% of %.1f um2 (cells and SRAMs %.1f um2)" $utilization \
     [expr {[um $core_width] * [um $core_height]}] $floorplan_area]
 
-# Aspect ratio
-set aspect [expr {double($core_width) / $core_height}]
-report aspect [expr {abs($aspect - 1.6) <= 0.01}] \
-  [format "%.4f (core %.3f x %.3f um)" $aspect [um $core_width] [um $core_height]]
+# Aspect ratio of the die, which is the outline that the top level sees
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+set aspect [expr {double($die_width) / $die_height}]
+report aspect [expr {abs($aspect - 1.6) <= 0.001}] \
+  [format "%.4f (die %.3f x %.3f um, core %.3f x %.3f um)" $aspect [um $die_width] [um $die_height] \
+    [um $core_width] [um $core_height]]
 
 # SRAM stacks
 set grid_y [[$block findTrackGrid [$tech findLayer M4]] getGridY]
@@ -316,7 +319,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match SDFH* [$master getName]]} {
     incr scan_flops
-  } elseif {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
+  } elseif {[regexp {^(DFF|DHL|DLL)} [$master getName]] && ![string match scan_lockup_* [$inst getName]]} {
     incr plain
   }
 }
@@ -342,7 +345,7 @@ proc next_links {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master] || ([string match DLL* $master] && [string match scan_lockup_* [$inst getName]])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

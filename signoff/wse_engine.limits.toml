@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 2.4375
+
+# die outline fixed at RTL freeze (241.488 x 152.550 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36839
