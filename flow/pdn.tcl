@@ -14,15 +14,29 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps on M5 and M6, across the core and over the SRAMs
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Sparse M7 straps carry the via stacks from M6 up to M8 and leave most of M7 to signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 1.0
+# Put the M7 straps under the M9 straps of the same net, so that M9, M8 and M7 meet in one via stack at every M8
+# crossing. The straps take a tenth of M7 and leave the rest to signals.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.712 -pitch 6.0 -offset 3.0
 
-# Top straps on M8 and M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+# Centre the M8 straps on the bump rows (VSS at y = 50 um, VDD at y = 25 um on the die) at a pitch of 50/11 um, so
+# that every feed point lies on a crossing of M8 and M9 of its own net. pdngen keeps the sum of both straps' spacing
+# rules between straps of different commands, so VSS gets the 2.0 um straps and VDD the 0.45 um ones between them.
+proc bump_offset {bump pitch width} {
+  set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+  set offset [expr {fmod($bump - $core_y, $pitch)}]
+  if {$offset < $width / 2} {
+    set offset [expr {$offset + $pitch}]
+  }
+  return [format %.3f $offset]
+}
+add_pdn_stripe -grid core -layer M8 -nets VSS -width 2.0 -pitch 4.545 -offset [bump_offset 50.0 4.545 2.0]
+add_pdn_stripe -grid core -layer M8 -nets VDD -width 0.45 -pitch 4.545 -offset [bump_offset 25.0 4.545 0.45]
+
+# Top straps on M9, 1.0 um apart
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 
 # Connections
 add_pdn_connect -grid core -layers {M1 M2}
