@@ -15,7 +15,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final eco views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture clean
+.PHONY: synth floorplan place cts route final eco views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture picture-routed clean
 
 synth:
 	$(ORFS) synth
@@ -50,19 +50,41 @@ eco:
 	  RUN_LOG_NAME_STEM=eco
 	$(ORFS_ECO) do-6_report do-gds
 
-# Each Liberty view is written in a session that loads its own corner only.
-VIEWS := $(CURDIR)/build/views
+# Hand-off views of the database that sign-off judges, written to $(VIEWS) (flow/views.tcl gives the parts). Each
+# Liberty view is written in a session that loads its own corner only, and each mode's SDC in a session of its own.
+# The views are checked as they are written, and the target fails if any is missing. The committed copies in views/
+# are made from these at release (views/README.md). For a trial on another database, set VIEWS, VIEWS_ODB and
+# VIEWS_SPEF (empty: parasitics estimated from the placement, not for hand-off), VIEWS_GDS (empty: no GDS) and
+# WORK_HOME, so that nothing is written into build/flow.
+VIEWS ?= $(CURDIR)/build/views
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_SPEF ?= $(RESULTS)/6_final.spef
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_RUN = VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) $(ORFS) run \
+	RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+VIEWS_FILES := wse_engine.gds wse_engine.lef wse_engine_slow.lib wse_engine_fast.lib wse_engine.v wse_engine.spef \
+	wse_engine.func.sdc wse_engine.shift.sdc
 
 views:
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  VIEWS_DIR=$(VIEWS) $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	rm -f $(addprefix $(VIEWS)/,$(VIEWS_FILES)) $(VIEWS)/*.rejected $(VIEWS)/wse_engine.views.sdc
+	@for input in $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS); do \
+	  test -f $$input || { echo "views: $$input is missing"; exit 1; }; \
+	  [ $$input = $(VIEWS_ODB) ] || [ $$input -nt $(VIEWS_ODB) ] || { echo "views: $$input is older than $(VIEWS_ODB)"; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/wse_engine.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/wse_engine.spef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/wse_engine.gds
-	cp constraints/wse_engine.func.sdc constraints/wse_engine.shift.sdc $(VIEWS)/
+	VIEWS_PART=slow $(VIEWS_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	VIEWS_PART=fast $(VIEWS_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	VIEWS_PART=func $(VIEWS_RUN) 'CORNERS=slow fast' RUN_LOG_NAME_STEM=views_func
+	VIEWS_PART=shift $(VIEWS_RUN) 'CORNERS=slow fast' RUN_LOG_NAME_STEM=views_shift
+	$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS)/wse_engine.spef,@echo "views: TRIAL: no SPEF")
+	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS)/wse_engine.gds,@echo "views: TRIAL: no GDS")
+	@status=0; for view in $(VIEWS_FILES); do \
+	  if test -s $(VIEWS)/$$view; then echo "views: $(VIEWS)/$$view"; \
+	  else echo "views: $(VIEWS)/$$view is missing"; status=1; fi; \
+	done; \
+	echo "views: the committed copies (views/README.md) are made at release from $(VIEWS)/wse_engine.lef,"; \
+	echo "views:   $(VIEWS)/wse_engine_slow.lib and $(VIEWS)/wse_engine_fast.lib"; \
+	exit $$status
 
 # Rebuild from the sources to GDS, repair the last timing misses by ECO, write the hand-off views, then run sign-off
 # and the project's own checks on the ECO result. Every step runs even when an earlier one fails, and the target
@@ -130,6 +152,11 @@ picture:
 	PLACED_ODB=$(or $(PLACED_ODB),$(RESULTS)/3_place.odb) PICTURE=$(WORK_HOME)/$(PICTURE_STEM)_full.png \
 	  xvfb-run -a openroad -no_init -no_splash -gui scripts/layout_picture.tcl
 	convert $(WORK_HOME)/$(PICTURE_STEM)_full.png -colors 8 $(WORK_HOME)/$(PICTURE_STEM).png
+
+picture-routed:
+	ROUTED_ODB=$(or $(ROUTED_ODB),$(RESULTS)/6_final.odb) PICTURE=$(WORK_HOME)/wse_engine_routed_full.png \
+	  xvfb-run -a openroad -no_init -no_splash -gui scripts/routed_picture.tcl
+	convert $(WORK_HOME)/wse_engine_routed_full.png -colors 16 $(WORK_HOME)/wse_engine_routed.png
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/wse_engine/$(FLOW_VARIANT) \

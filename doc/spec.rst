@@ -576,16 +576,24 @@ M5 and M6. At the SS corner the insertion delay must stay within 350 ps and
 the skew within 80 ps, counted over every sink with the SRAM clock pins
 included.
 
-The tree is built from the two clock pins only. Every clock gate is a strong
-SLVT ICG that drives its registers without a tree of its own, and after the
-tree is built each gate and each leaf buffer of the free-running registers is
-sized so that the middle of its sinks' arrivals comes closest to the median
-arrival. The SRAM clock pins are left off the tree during CTS. Each SRAM then
-gets a clock buffer of its own beside its pin, whose input is hung on the tree
-net that brings the SRAM within 20 ps ahead of and 5 ps behind its stage's
-flops. The SRAM hold time of 50 ps (estimate, typical-only model, the same at
-every corner) is then met with about two hold buffers on each SRAM input,
-placed beside the write windows.
+Every clock gate is a strong SLVT ICG with a buffered subtree of its own, in
+clusters of up to 32 sinks within 80 µm, because a gate that drives its 32
+registers directly leaves clock-pin slews of up to 190 ps at TT against the
+60 ps limit. After the tree is built, each clock gate and each leaf buffer is
+sized so that its registers' arrivals stray least from the median arrival,
+among the sizes that keep their clock slew within 50 ps at SS. A branch that
+stays early at its weakest size gets up to four delay buffers in front.
+
+The SRAM clock pins are left off the tree during CTS. Each SRAM then gets a
+clock buffer of its own beside its pin, whose input is hung on the leaf net of
+the tree that brings the SRAM within 20 ps ahead of and 5 ps behind its stage's
+flops. Upper tree nets are not used, since a load there moves every branch
+below it. Where no leaf net lies close enough to the aim, the SRAM's buffer is
+sized down to move it later. The SRAM hold time of 50 ps (estimate,
+typical-only model, the same at every corner) is then met with about one delay
+cell (``HB*xp67``) on each SRAM input, placed beside the write windows. The
+delay cells are allowed in hold repair only, because they are too weak for any
+other repair.
 
 ``axi_clk`` is derived from core_clk by two outside the block, so its rising
 edges coincide with every other core_clk edge. It enters on the south edge and
@@ -623,26 +631,236 @@ view then lags by one axi_clk cycle towards more commands. No START can
 therefore reach a core that already holds two commands.
 
 In shift mode both clocks run at 5 ns and ``scan_en`` holds every clock gate
-open. Eight scan chains stitch every flop, ordered by placement and balanced
-to within one flop. ``scan_in`` and ``scan_out`` are declared in the RTL
+open. Eight scan chains stitch every flop, balanced to within one flop, each in
+its own strip of the core from west to east with both ends near the scan pins
+on the south edge. ``scan_in`` and ``scan_out`` are declared in the RTL
 (``scan_out`` tied to zero) and connected by the scan-insertion step.
+
+The chains are first stitched by location after global placement, and again
+once the clock tree is built. A chain then visits the flops of one clock
+driver (clock gate or leaf buffer) together, in nearest-neighbour order, and
+takes the drivers in falling order of their mean clock arrival. A hop between
+drivers therefore launches late and captures early, so only the hops inside
+one driver's group and the few between groups of equal arrival need hold
+delay. The axi_clk flops of a strip come last in its chain, behind a lockup
+latch (``DLLx1``, open while its clock is low) clocked from the driver of the
+last core_clk flop. The latch holds that bit until the falling edge, so the
+axi_clk flop captures it safely whatever the skew between the two trees.
 
 Power grid and IR drop
 ======================
 
 The cell rails follow the rows on M1 and M2. Straps on M5 and M6 cross the
-core and the SRAMs and reach the SRAM supply pins on M4. Straps on M8 and M9
-carry VDD and VSS as block pins.
+core and the SRAMs and reach the SRAM supply pins on M4. Straps on M7, M8 and
+M9 carry the current up to the block pins on M8 and M9. M8 and M9 carry only
+the supplies, while M7 is shared with signals.
 
-The static drop must stay within 3% of the supply on each rail. This is the
-block's own share, from the M9 feed points down to the cell rails, because the
-drop above M9 belongs to the chip level. Each SRAM counts 3.5 mW (estimate,
-typical-only model). The drop is analysed from point sources on M9 at an
-assumed bump grid rather than from whole M9 pins, so the spread along the M9
-straps is included. Measured from the die's lower-left corner, VDD is fed at
+The static drop must stay within 3% of the supply on each rail, which is
+21 mV at the 0.7 V of TT. This is the block's own share, from the M9 feed
+points down to the cell rails, because the drop above M9 belongs to the chip
+level. Each SRAM counts 3.5 mW (estimate, typical-only model) on top of its
+Liberty power. The drop is analysed from point sources on M9 at an assumed bump
+grid rather than from whole M9 pins, so the spread along the M9 straps is
+included. Measured from the die's lower-left corner, VDD is fed at
 (25 + 50·i, 25 + 50·j) µm and VSS at (50 + 50·i, 50 + 50·j) µm, for every grid
 point that falls inside the core. Each source is placed on the nearest M9 strap
-of its net.
+of its net. The die of 242.352 × 151.470 µm takes 15 VDD points and 8 VSS
+points, because the VSS row at y = 150 µm lies above the core.
+
+Current
+-------
+
+The bench workload draws 86.8 mW at TT (run 06), 41.6 mW of it in the six
+SRAMs. Each rail carries 124 mA, which is 2.5 µA/µm² over the logic and
+6.4 µA/µm² over the SRAMs. A VSS point carries 15.5 mA on average. The one at
+(200, 100) µm carries about 21 mA, because its share of the core (65 × 74 µm)
+holds three quarters of the third SRAM stack. A VDD point carries 8.3 mA on
+average and 11 mA at (225, 125) µm, above the same stack.
+
+Resistance
+----------
+
+The estimate takes each layer's resistance from the platform's parasitics
+(per µm of a minimum-width wire) times the minimum width of the technology
+LEF. The platform gives M8 and M9 none, so the values of the extraction rules
+in ``flow/setrc.tcl`` stand in. The sign-off command uses the kit's own
+resistances, so its IR check decides, not this estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kΩ per µm at minimum width
+     - minimum width (µm)
+     - sheet (Ω/sq)
+   * - M1
+     - 0.0704
+     - 0.018
+     - 1.27
+   * - M2
+     - 0.0462
+     - 0.018
+     - 0.83
+   * - M5
+     - 0.0193
+     - 0.024
+     - 0.46
+   * - M6
+     - 0.0119
+     - 0.032
+     - 0.38
+   * - M7
+     - 0.0125
+     - 0.032
+     - 0.40
+   * - M8
+     - 0.0084
+     - 0.040
+     - 0.34
+   * - M9
+     - 0.0089
+     - 0.040
+     - 0.36
+
+A cut has 17.2 Ω on V1 to V3, 11.8 Ω on V4 and V5, 8.2 Ω on V6 and V7 and
+6.3 Ω on V8.
+
+Budget
+------
+
+Two formulas give the estimate. A strap that is loaded with i per µm and fed
+from both ends, L apart, drops i·r·L²/8 in the middle. A feed point of current
+I on a grid whose straps give R_x and R_y (Ω/sq, each layer's sheet divided by
+its share of the layer, parallel layers combined) drops
+
+   ΔV = I/(2π) · √(R_x·R_y) · (ln(r/a) − 1/2)
+
+from a radius a of 1 µm (half an M9 strap) out to the farthest corner of its
+share at r. For VSS, M8 and M6 give R_x = 0.64 Ω/sq and M9 and M7 give
+R_y = 0.95 Ω/sq. VDD has the same R_y and R_x = 1.79 Ω/sq. The worst VSS
+point has r = 65 µm and the worst VDD point r = 35 µm. Every term below M8 is
+taken at the SRAMs' density, and the cell rails at four times the mean density
+of the logic, since flops and clock gates cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - VSS estimate
+     - VDD estimate
+     - budget
+   * - M9 and M8 from the feed point, with M7 and M6 alongside
+     - 9.7 mV
+     - 7.0 mV
+     - 1.8% (12.6 mV)
+   * - V8 under the feed point (half its current) and V7 at each M7 crossing
+     - 0.25 mV
+     - 0.6 mV
+     - 0.1%
+   * - M7 between M8 straps 4.545 µm apart, V6 (7 cuts, 0.21 mA)
+     - 0.38 mV
+     - 0.38 mV
+     - 0.1%
+   * - M6 between M7 straps 6.0 µm apart, V5 (16 cuts, 93 µA)
+     - 0.18 mV
+     - 0.18 mV
+     - 0.1%
+   * - M5 between M6 straps 5.4 µm apart
+     - 0.24 mV
+     - 0.24 mV
+     - 0.1%
+   * - V2 to V4 at each rail (3, 2 and 2 cuts, 20 Ω) and the M1 and M2 rails
+       between M5 straps 2.7 µm apart
+     - 0.43 mV
+     - 0.43 mV
+     - 0.1%
+   * - total
+     - 11.2 mV (1.6%)
+     - 8.8 mV (1.3%)
+     - 2.3% (16.1 mV)
+
+The 0.7% left over covers what the formulas leave out: the die edges beside
+the outer feed points, the crowding of cells and SRAM pins, and the sign-off
+command's own resistances.
+
+Grid
+----
+
+M8 and M9 may be at most 2.0 µm wide and need 1.0 µm between straps wider than
+1 µm, so one net can hold at most a third of either layer at even shares. VSS
+has about half as many feed points as VDD and gets the larger share of M8,
+which carries the current across the columns of feed points. The M8 straps
+are centred on the bump rows, VSS on y = 50 µm and VDD on y = 25 µm, at a
+pitch of 50/11 µm. Every feed point then lies on a crossing of M8 and M9 of its
+own net, where the current can leave in four directions at once. pdngen keeps
+the sum of both straps' spacing rules between straps of two commands, so a
+VDD strap wider than 0.5 µm would need 1.5 µm of gap. That keeps VDD at
+0.45 µm. The M7 straps lie under the M9 straps of the same net, so that M9, M8
+and M7 meet in one via stack at every M8 crossing. M5 at twice the old density
+shortens the cell rails between via stacks, where flops crowd beside the
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (µm)
+     - pitch of each net (µm)
+     - placement
+     - share of the layer
+   * - M9
+     - 2.0
+     - 6.0
+     - 1.0 µm between VDD and VSS
+     - 33% each
+   * - M8
+     - 2.0 VSS, 0.45 VDD
+     - 4.545
+     - VSS centred on y = 50 µm, VDD halfway between
+     - 44% VSS, 10% VDD
+   * - M7
+     - 0.288
+     - 6.0
+     - under the M9 strap of the same net
+     - 9.6% (14% of its tracks)
+   * - M6
+     - 0.544
+     - 5.4
+     - 0.096 µm between VDD and VSS
+     - 20%
+   * - M5
+     - 0.12
+     - 2.7
+     - 0.072 µm between VDD and VSS
+     - 8.9%
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - on the row edges
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - connection
+     - via array at each crossing
+   * - M1 to M2
+     - V1 along the whole rail
+   * - M2 to M5
+     - stacked V2, V3 and V4 with 3, 2 and 2 cuts
+   * - M5 to M6
+     - 16 cuts
+   * - M6 to M7
+     - 7 cuts at a cut pitch of 0.078 µm
+   * - M7 to M8
+     - 54 cuts (VSS), 12 cuts (VDD), cut pitch 0.114 µm
+   * - M8 to M9
+     - 306 cuts (VSS), 72 cuts (VDD), cut pitch 0.114 µm
+
+The cut pitches of V6, V7 and V8 are wider than the technology LEF allows,
+because the DRC deck needs them. The IR analysis of the placed database of
+run 09 gives 1.97% on VDD and 2.16% on VSS with these resistances, and 2.12%
+and 2.36% with 0.4 Ω/sq on M8 and M9.
 
 Timing budgets at SS
 ====================

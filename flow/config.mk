@@ -56,10 +56,11 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
-# The tree is built from the two clock pins only, so the clock gates drive their registers directly. Four fixed
-# H-tree levels and a buffer every 50 um keep the top of the tree from driving long unbuffered stars.
+# Four fixed H-tree levels and a buffer every 50 um keep the top of the tree from driving long unbuffered stars.
+# Clusters of up to 32 sinks within 80 um give each gate's registers one buffer level. The pre-CTS step adds the
+# gated nets to the list of nets (flow/cts_pre.tcl).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -distance_between_buffers 50 \
-  -num_static_layers 4 -clk_nets {core_clk axi_clk}
+  -num_static_layers 4 -sink_clustering_size 32 -sink_clustering_max_diameter 80 -clk_nets {core_clk axi_clk}
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(DESIGN_HOME)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_post.tcl

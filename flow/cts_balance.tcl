@@ -1,34 +1,42 @@
 # Clock gate and leaf sizing
 
-# The tree builder balances its branches to within about 90 ps here, and most of the spread is in the clock gates,
-# whose delay follows the spread of their 32 registers. Each free-running leaf buffer and each core_clk clock gate is
-# sized in turn so that the middle of its sinks' arrival window comes closest to the median arrival of all sinks.
-proc sink_window {net} {
+# The tree builder balances its branches to within about 100 ps here. Each core_clk driver that ends a branch (a
+# buffer that drives registers only, or a clock gate with its subtree) is sized in turn so that the arrival window of
+# the registers below it strays least from the median arrival of all sinks, among the sizes that keep their clock
+# slew within 50 ps at SS. A driver whose registers stay more than 15 ps early at its weakest size gets up to four
+# delay buffers in front.
+proc group_window {pins} {
   set low 1e9
   set high -1e9
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    if {[get_property $pin is_register_clock] || [string match */CLK [get_full_name $pin]]} {
-      set arrival [get_property $pin arrival_max_rise]
-      set low [expr {min($low, $arrival)}]
-      set high [expr {max($high, $arrival)}]
-    }
+  set slew 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
-  return [list $low $high]
+  return [list $low $high $slew]
 }
 
-proc size_to_target {inst net masters target} {
+proc size_to_target {inst pins masters target} {
   set best ""
   set best_error 1e9
+  set fallback ""
+  set fallback_slew 1e9
   foreach master $masters {
     replace_cell $inst $master
-    lassign [sink_window $net] low high
-    set error [expr {abs(($low + $high) / 2.0 - $target)}]
-    if {$error < $best_error} {
+    lassign [group_window $pins] low high slew
+    if {$slew < $fallback_slew} {
+      set fallback $master
+      set fallback_slew $slew
+    }
+    set error [expr {max($high - $target, $target - $low)}]
+    if {$slew <= 50.0 && $error < $best_error} {
       set best $master
       set best_error $error
     }
   }
-  replace_cell $inst $best
+  replace_cell $inst [expr {$best ne "" ? $best : $fallback}]
 }
 
 proc core_clk_window {} {
@@ -39,41 +47,149 @@ proc core_clk_window {} {
   return [lsort -real $arrivals]
 }
 
+# List the register clock pins below a net, through buffers and inverters.
+proc registers_below {net} {
+  set pins {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach current $front {
+      foreach pin [get_pins -of_objects $current -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        } elseif {[get_property $pin is_register_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+# Put a delay buffer in front of a driver's clock input, by odb at the driver's place.
+proc add_delay {inst pin_name} {
+  set block [ord::get_db_block]
+  set driver [sta::sta_to_db_inst $inst]
+  set input [$driver findITerm $pin_name]
+  set index 0
+  while {[$block findInst clock_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set name clock_delay_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Give the registers that hang on a buffer of the ungated tree beside other buffers or gates a leaf buffer of their
+# own, so that they can be sized and delayed apart from the branches below that buffer.
+set block [ord::get_db_block]
+set leaves 0
+foreach inst [get_cells clkbuf_*core_clk*] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]]
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      incr others
+    }
+  }
+  if {[llength $registers] > 0 && $others > 0} {
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found px py
+      incr x $px
+      incr y $py
+    }
+    while {[$block findInst clock_leaf_$leaves] ne "NULL"} {
+      incr leaves
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clock_leaf_$leaves]
+    set output [odb::dbNet_create $block clock_leaf_${leaves}_net]
+    $output setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $output
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $leaf setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+    $leaf setPlacementStatus PLACED
+    incr leaves
+  }
+}
+if {$leaves > 0} {
+  estimate_parasitics -placement
+}
+puts "cts_balance: $leaves leaf buffers added for registers on upper tree buffers"
+
 # Aim at the median arrival
 set arrivals [core_clk_window]
 set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 puts [format "cts_balance: core_clk sinks from %.1f to %.1f ps, aiming at %.1f ps" \
   [lindex $arrivals 0] [lindex $arrivals end] $target]
 
-# Size leaf buffers that drive registers only
-set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# Collect the buffers that drive registers only, then the core_clk clock gates with their subtrees
+set buffer_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set count 0
-foreach inst [get_cells clkbuf_leaf_*core_clk*] {
+set gate_masters {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+  ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set drivers {}
+foreach inst [concat [get_cells clkbuf_*] [get_cells -quiet clock_leaf_*]] {
+  if {[string match *u_regs* [get_full_name $inst]] || [string match *axi_clk* [get_full_name $inst]]} {
+    continue
+  }
   set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
-  set gated 0
+  set registers_only 1
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      set gated 1
+    if {![get_property $pin is_register_clock] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set registers_only 0
     }
   }
-  if {!$gated} {
-    size_to_target $inst $net $buffers $target
-    incr count
+  if {$registers_only} {
+    lappend drivers [list $inst A [registers_below $net] $buffer_masters]
   }
 }
-puts "cts_balance: $count leaf buffers sized"
-
-# Size the core_clk clock gates
-set gates {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
-  ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-set count 0
+set buffers [llength $drivers]
 foreach inst [get_cells -hierarchical *u_icg] {
   if {![string match u_regs.* [get_full_name $inst]]} {
-    size_to_target $inst [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]] $gates $target
-    incr count
+    lappend drivers [list $inst CLK [registers_below [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]]] \
+      $gate_masters]
+  }
+}
+puts "cts_balance: sizing $buffers leaf buffers and [expr {[llength $drivers] - $buffers}] clock gates"
+
+# Size each driver, then delay those still early
+set delays 0
+foreach entry $drivers {
+  lassign $entry inst input pins masters
+  size_to_target $inst $pins $masters $target
+  for {set added 0} {$added < 4} {incr added} {
+    lassign [group_window $pins] low high slew
+    if {$high >= $target - 15.0} {
+      break
+    }
+    add_delay $inst $input
+    incr delays
+    estimate_parasitics -placement
+    size_to_target $inst $pins $masters $target
   }
 }
 set arrivals [core_clk_window]
-puts [format "cts_balance: %d clock gates sized, core_clk sinks now from %.1f to %.1f ps" $count \
+puts [format "cts_balance: %d delay buffers added, core_clk sinks now from %.1f to %.1f ps" $delays \
   [lindex $arrivals 0] [lindex $arrivals end]]

@@ -84,11 +84,7 @@ dict for {name net} $tree_nets {
 }
 puts "cts_post: [llength $::clock_tree_nets] core_clk tree nets can take an SRAM"
 
-# Hang each SRAM clock pin on a nearby tree net whose loads see the clock 10 ps before the mean of the stage's
-# registers, so that the SRAM leads its flops by less than the 20 ps that the write paths allow for. The SRAM's own
-# wire moves its arrival, so the aim is corrected by what was measured. A net within 30 um is taken if its arrival is
-# within 10 ps of the aim, else the reach doubles up to 240 um.
-set lead 10.0
+# Collect the SRAMs with the mean arrival at their stage's registers
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [[$inst findITerm clk] getNet] eq "NULL"} {
@@ -98,41 +94,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the latest tree net near a pin that sees the clock no later than wanted, within 30 um if there is one, else
+# within a reach that doubles up to 240 um. A long wire to a far net would make the SRAM late, while an early near net
+# is made up for by delay buffers.
 proc pick_net {iterm wanted} {
   lassign [$iterm getAvgXY] found x y
   set best ""
-  set best_error 1e9
+  set best_arrival -1e9
   foreach reach {30.0 60.0 120.0 240.0} {
     set limit [ord::microns_to_dbu $reach]
     foreach entry $::clock_tree_nets {
       lassign $entry net arrival points
-      set near 0
+      if {$arrival > $wanted || $arrival <= $best_arrival} {
+        continue
+      }
       foreach point $points {
         lassign $point found px py
         if {abs($px - $x) + abs($py - $y) <= $limit} {
-          set near 1
+          set best $net
+          set best_arrival $arrival
           break
         }
       }
-      if {$near && abs($arrival - $wanted) < $best_error} {
-        set best $net
-        set best_error [expr {abs($arrival - $wanted)}]
-      }
     }
-    if {$best ne "" && $best_error <= 10.0} {
+    if {$best ne ""} {
       break
     }
   }
   if {$best eq ""} {
-    utl::error FLW 721 "no core_clk tree net lies within 240 um of [[$iterm getInst] getName]"
+    utl::error FLW 721 "no core_clk tree net early enough lies within 240 um of [[$iterm getInst] getName]"
   }
   return $best
 }
 
-# Give each SRAM a clock buffer of its own, 3 um west of its clock pin, so that the tree net it hangs on can lie
-# further away without the SRAM seeing that net's slew.
+# Give each SRAM a clock buffer of its own, 3 um west of its clock pin, hung on a nearby tree net that sees the
+# clock before the aim. The aim is the middle of the window from 20 ps ahead of the stage's registers to 5 ps behind
+# them, which the write paths allow for.
+set early -20.0
+set late 5.0
+set middle [expr {($early + $late) / 2.0}]
+set buffer_delay 20.0
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set aim {}
 set buffers {}
 foreach entry $srams {
   lassign $entry inst pin registers
@@ -146,41 +148,55 @@ foreach entry $srams {
   [$buffer findITerm Y] connect $output
   $buffer setLocation [expr {$x - 3000}] $y
   $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [sta::sta_to_db_net [pick_net [$buffer findITerm A] \
+    [expr {$registers + $middle - $buffer_delay}]]]
   dict set buffers $inst $buffer
-  dict set aim $inst [expr {$registers - $lead}]
 }
+estimate_parasitics -placement
 
-# Hang each buffer on the tree net whose loads see the clock closest to the aim less the buffer's own delay, then
-# correct the aim by what was measured.
-set buffer_delay 20.0
-set early -20.0
-set late 5.0
-set retune [dict keys $buffers]
-for {set round 1} {$round <= 6 && [llength $retune] > 0} {incr round} {
-  foreach inst $retune {
-    set input [[dict get $buffers $inst] findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [sta::sta_to_db_net [pick_net $input [expr {[dict get $aim $inst] - $buffer_delay}]]]
-  }
-  estimate_parasitics -placement
-
-  # Check each SRAM against the window from 20 ps ahead of its stage's registers to 5 ps behind them.
-  set retune {}
+# Put delay buffers in front of each SRAM buffer until the SRAM is no more than 5 ps ahead of the middle of its
+# window, measuring after each round.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delays 0
+for {set round 1} {$round <= 12} {incr round} {
+  set added 0
   foreach entry $srams {
     lassign $entry inst pin registers
-    set arrival [get_property $pin arrival_max_rise]
-    set lag [expr {$arrival - $registers}]
-    set source [[[dict get $buffers $inst] findITerm A] getNet]
-    puts [format "cts_post: round %d %s from %s at %.1f ps, %+.1f ps from its stage's registers" $round \
-      [get_full_name $pin] [$source getName] $arrival $lag]
-    if {$lag > $late || $lag < $early} {
-      lappend retune $inst
-      dict set aim $inst [expr {[dict get $aim $inst] - ($lag + $lead)}]
+    set lag [expr {[get_property $pin arrival_max_rise] - $registers}]
+    if {$lag >= $middle - 5.0} {
+      continue
     }
+    set input [[dict get $buffers $inst] findITerm A]
+    set delay [odb::dbInst_create $block $delay_master sram_clock_delay_$delays]
+    set net [odb::dbNet_create $block sram_clock_delay_${delays}_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm Y] connect $net
+    $delay setLocation {*}[[dict get $buffers $inst] getLocation]
+    $delay setPlacementStatus PLACED
+    incr delays
+    incr added
   }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
+
+# Report each SRAM against its window
+set outside 0
+foreach entry $srams {
+  lassign $entry inst pin registers
+  set arrival [get_property $pin arrival_max_rise]
+  set lag [expr {$arrival - $registers}]
+  if {$lag > $late || $lag < $early} {
+    incr outside
+  }
+  puts [format "cts_post: %s at %.1f ps, %+.1f ps from its stage's registers" [get_full_name $pin] $arrival $lag]
+}
+puts "cts_post: $delays SRAM clock delay buffers, $outside SRAMs outside the window"
 
 # Pair the registers that cross between the clocks, as launch and capture clock pins.
 proc clock_pin {pin} {
@@ -254,8 +270,35 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners, then legalize.
-repair_timing_helper
+# Stitch the scan chains again by clock driver, and count the hold endpoints by class before and after
+source $::env(DESIGN_HOME)/flow/hold_classes.tcl
+hold_classes placement_order
+source $::env(DESIGN_HOME)/flow/scan_restitch.tcl
+estimate_parasitics -placement
+hold_classes driver_order
+if {[info exists ::env(CTS_STOP_BEFORE_REPAIR)] && $::env(CTS_STOP_BEFORE_REPAIR)} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+  puts "cts_post: stopped before repair"
+  exit
+}
+
+# Repair setup at both corners, then hold with the HB delay cells allowed. The SRAM inputs need about 55 ps of hold
+# at every corner, which takes one delay cell where it takes two or three buffers. The delay cells are barred again
+# afterwards, since they are too weak for any other repair.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Size the gates once more on the legal placement, which moved the latest sinks by about 10 ps in run 06, and
+# legalize the resized gates. Global routing repairs hold again after this.
+source $::env(DESIGN_HOME)/flow/cts_balance.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

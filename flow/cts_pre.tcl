@@ -11,9 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts_pre: $count SRAM clock pins disconnected"
 
-# Give every clock gate the drive of an ICGx4 in SLVT. The gates then drive their registers without a tree of their
-# own, which takes one or two buffer levels and about 60 ps off the gated branches. The post-CTS step sizes each gate
-# again to its load.
+# Give every clock gate the drive of an ICGx4 in SLVT, which takes about 30 ps off an ICGx1. The post-CTS step sizes
+# each gate again.
 set icg [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,3 +23,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts_pre: $count clock gates set to ICGx4_ASAP7_75t_SL"
 
+
+# Give every gate a buffered subtree of its own, since a gate that drives its 32 registers directly leaves clock-pin
+# slews of up to 190 ps at TT against the 60 ps limit. The tree builder then needs every gated net by name.
+set gated {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [string map [list "-clk_nets \{core_clk axi_clk\}" "-clk_nets \{core_clk axi_clk [join $gated { }]\}"] \
+  $::env(CTS_ARGS)]
+puts "cts_pre: [llength $gated] gated nets get a subtree"

@@ -58,7 +58,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco: $port_buffers input ports buffered"
+set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use $delay_cells
 repair_timing -setup -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose

@@ -15,6 +15,7 @@ STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 REPEATER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+LOCKUP_LATCH = re.compile(r"^DLL")
 
 
 def log(message):
@@ -72,6 +73,7 @@ class Netlist:
         self.loads = {}
         self.masters = {}
         self.outputs = {}
+        self.latches = set()
 
         for statement in self.statements(body):
             if statement.startswith("assign "):
@@ -115,6 +117,8 @@ class Netlist:
             return pin in ("Q", "QN")
         if REPEATER.match(master):
             return pin == "Y"
+        if LOCKUP_LATCH.match(master):
+            return pin == "Q"
         return False
 
     def join(self, first, second):
@@ -154,6 +158,11 @@ class Netlist:
                         output = self.outputs.get((instance, "Y"))
                         if output:
                             pending.append((output, inverted ^ bool(INVERTER.match(master))))
+                    elif LOCKUP_LATCH.match(master) and pin == "D":
+                        self.latches.add(instance)
+                        output = self.outputs.get((instance, "Q"))
+                        if output:
+                            pending.append((output, inverted))
         return found
 
     def chain(self, index):
@@ -234,7 +243,7 @@ def main():
         log(f"chain {index}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}")
         chains.append((flops, inverted))
     chained = sum(len(flops) for flops, _ in chains)
-    log(f"{chained} of {scan_flops} scan flops are on the chains")
+    log(f"{chained} of {scan_flops} scan flops are on the chains, {len(netlist.latches)} lockup latches passed")
     if chained == 0:
         fail("the chains hold no flop")
 

@@ -1,0 +1,172 @@
+# Scan chain order by clock driver
+
+# The chains stitched at global placement follow location only, so a hop often goes from a register on one clock
+# driver to a register on another whose clock comes later, and every such hop needs hold buffers. Once the tree is
+# built the chains are stitched again: each chain keeps a strip of the core, visits the registers of one clock driver
+# together, and takes the drivers in falling order of clock arrival, so that a hop between drivers launches late and
+# captures early. The axi_clk registers of a strip come last, behind a lockup latch on the core_clk driver of the
+# register before it.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chains 8
+
+# Collect the scan flops with their clock driver net and arrival
+set axi_flops {}
+foreach cell [all_registers -clock axi_clk -cells] {
+  dict set axi_flops [get_full_name $cell] 1
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set arrival [get_property [get_pins -of_objects [get_cells $name] -filter "name==CLK"] arrival_max_rise]
+  lassign [$inst getLocation] x y
+  set clock_net [[$inst findITerm CLK] getNet]
+  lappend flops [list $x $y $inst [$clock_net getName] $arrival [dict exists $axi_flops $name]]
+}
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+puts "scan_restitch: $count scan flops, [dict size $axi_flops] on axi_clk, in $chains chains"
+
+# Order the flops of one clock: drivers by falling mean arrival, each driver's flops by nearest neighbour
+proc order_by_driver {flops start} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set total 0.0
+    foreach flop $members {
+      set total [expr {$total + [lindex $flop 4]}]
+    }
+    lappend ranked [list [expr {$total / [llength $members]}] $members]
+  }
+  set order {}
+  lassign $start x y
+  foreach group [lsort -real -decreasing -index 0 $ranked] {
+    set members [lindex $group 1]
+    while {[llength $members] > 0} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach flop $members {
+        set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend order $flop
+      set x [lindex $flop 0]
+      set y [lindex $flop 1]
+    }
+  }
+  return $order
+}
+
+# Take the old chains apart
+foreach entry $flops {
+  [[lindex $entry 2] findITerm SI] disconnect
+}
+
+# Give a flop's QN a net if it has none
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+  }
+  return [$iterm getNet]
+}
+
+# Stitch each strip again from its scan_in buffer to its scan_out buffer
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set latches 0
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+  set strip [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  set input_buffer [$block findInst scan_in_buffer_$chain]
+  set output_buffer [$block findInst scan_out_buffer_$chain]
+  if {$input_buffer eq "NULL" || $output_buffer eq "NULL"} {
+    utl::error FLW 731 "chain $chain has lost its scan_in or scan_out buffer"
+  }
+  set core_part {}
+  set axi_part {}
+  foreach entry $strip {
+    if {[lindex $entry 5]} {
+      lappend axi_part $entry
+    } else {
+      lappend core_part $entry
+    }
+  }
+  set order [order_by_driver $core_part [$input_buffer getLocation]]
+  set previous [[$input_buffer findITerm Y] getNet]
+  set last ""
+  foreach entry $order {
+    [[lindex $entry 2] findITerm SI] connect $previous
+    set last [lindex $entry 2]
+    set previous [output_net $last]
+  }
+
+  # Hold the last core_clk bit for half a cycle before the axi_clk flops
+  if {[llength $axi_part] > 0} {
+    if {$last ne ""} {
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+      set latch_net [odb::dbNet_create $block scan_lockup_${chain}_net]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latch_net
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      set previous $latch_net
+      incr latches
+    }
+    set from [expr {$last ne "" ? $last : $input_buffer}]
+    foreach entry [order_by_driver $axi_part [$from getLocation]] {
+      [[lindex $entry 2] findITerm SI] connect $previous
+      set last [lindex $entry 2]
+      set previous [output_net $last]
+    }
+  }
+
+  set chain_out [$output_buffer findITerm A]
+  $chain_out disconnect
+  $chain_out connect $previous
+  puts "scan_restitch: chain $chain holds [llength $core_part] core_clk and [llength $axi_part] axi_clk flops"
+}
+
+# Remove the buffers left driving nothing, walking back along their inputs
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set again 1
+  }
+}
+puts "scan_restitch: $latches lockup latches added, $removed unloaded buffers removed"
+global_connect
