@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/wse_engine.toml
 SIGNOFF_JOBS ?= 4
 RESULTS_BASE := build/flow/results/asap7/wse_engine/base
 
-.PHONY: test model-test unit-test bench signoff-function early ci ci-function ci-layout
+.PHONY: test model-test unit-test bench signoff-function early ci ci-function ci-layout latency-table
 
 # Test the reference model, the SRAM model and one stage alone
 model-test:
@@ -15,6 +15,13 @@ unit-test:
 	$(MAKE) -C tests/stage test mutant
 
 test: model-test unit-test
+
+# Measure the cascade latency at every ACTIVE_S with STAGES = 2, 3 and 4 on the RTL, and hold it to the
+# specification's table (about four minutes, three simulator processes; not part of CI)
+LATENCY_BUILD ?= build/latency
+
+latency-table:
+	python3 scripts/latency_table.py --build $(LATENCY_BUILD) --stages 2 3 4 --jobs 3
 
 # Run the bench, coverage and mutants under the sign-off command
 signoff-function:
