@@ -133,9 +133,9 @@ proc pick_net {iterm wanted} {
 set early -20.0
 set late 5.0
 set middle [expr {($early + $late) / 2.0}]
-set buffer_delay 20.0
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set buffers {}
+set wanted {}
 foreach entry $srams {
   lassign $entry inst pin registers
   set iterm [$inst findITerm clk]
@@ -148,41 +148,87 @@ foreach entry $srams {
   [$buffer findITerm Y] connect $output
   $buffer setLocation [expr {$x - 3000}] $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [sta::sta_to_db_net [pick_net [$buffer findITerm A] \
-    [expr {$registers + $middle - $buffer_delay}]]]
   dict set buffers $inst $buffer
+  dict set wanted $inst [expr {$registers + $middle - 20.0}]
+  dict set chains $inst {}
 }
-estimate_parasitics -placement
 
-# Put delay buffers in front of each SRAM buffer until the SRAM is no more than 5 ps ahead of the middle of its
-# window, measuring after each round.
+# Hang each buffer, through its chain of delay buffers, on the tree net picked for its aim.
+proc hang_sram {buffer chain net} {
+  set input [$buffer findITerm A]
+  if {[llength $chain] > 0} {
+    set input [[lindex $chain end] findITerm A]
+  }
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+# Measure each SRAM after every round. One that is late is hung on an earlier net, with its delay buffers removed,
+# and one that is more than 5 ps ahead of the middle of its window gets a delay buffer in front.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set delays 0
-for {set round 1} {$round <= 12} {incr round} {
+set changed [dict keys $buffers]
+for {set round 1} {$round <= 12 && [llength $changed] > 0} {incr round} {
+  foreach inst $changed {
+    set buffer [dict get $buffers $inst]
+    hang_sram $buffer [dict get $chains $inst] \
+      [sta::sta_to_db_net [pick_net [$buffer findITerm A] [dict get $wanted $inst]]]
+  }
+  estimate_parasitics -placement
+
+  set changed {}
   set added 0
   foreach entry $srams {
     lassign $entry inst pin registers
     set lag [expr {[get_property $pin arrival_max_rise] - $registers}]
-    if {$lag >= $middle - 5.0} {
-      continue
+    set buffer [dict get $buffers $inst]
+    if {$lag > $late} {
+      set chain [dict get $chains $inst]
+      if {[llength $chain] > 0} {
+        set net [[[lindex $chain end] findITerm A] getNet]
+        foreach delay $chain {
+          set output [[$delay findITerm Y] getNet]
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $output
+        }
+        [$buffer findITerm A] connect $net
+        dict set chains $inst {}
+      }
+      dict set wanted $inst [expr {[dict get $wanted $inst] - ($lag - $middle)}]
+      lappend changed $inst
+    } elseif {$lag < $middle - 5.0} {
+      # Add about one delay buffer for every 12 ps short of the middle
+      for {set count [expr {max(1, int(($middle - $lag) / 12.0))}]} {$count > 0} {incr count -1} {
+        set chain [dict get $chains $inst]
+        set input [expr {[llength $chain] > 0 ? [[lindex $chain end] findITerm A] : [$buffer findITerm A]}]
+        set delay [odb::dbInst_create $block $delay_master sram_clock_delay_$delays]
+        set net [odb::dbNet_create $block sram_clock_delay_${delays}_net]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$delay findITerm Y] connect $net
+        $delay setLocation {*}[$buffer getLocation]
+        $delay setPlacementStatus PLACED
+        dict lappend chains $inst $delay
+        incr delays
+        incr added
+      }
     }
-    set input [[dict get $buffers $inst] findITerm A]
-    set delay [odb::dbInst_create $block $delay_master sram_clock_delay_$delays]
-    set net [odb::dbNet_create $block sram_clock_delay_${delays}_net]
-    $net setSigType CLOCK
-    [$delay findITerm A] connect [$input getNet]
-    $input disconnect
-    $input connect $net
-    [$delay findITerm Y] connect $net
-    $delay setLocation {*}[[dict get $buffers $inst] getLocation]
-    $delay setPlacementStatus PLACED
-    incr delays
-    incr added
   }
-  if {$added == 0} {
-    break
+  if {$added > 0 && [llength $changed] == 0} {
+    estimate_parasitics -placement
+    set changed {}
+    foreach entry $srams {
+      lassign $entry inst pin registers
+      set lag [expr {[get_property $pin arrival_max_rise] - $registers}]
+      if {$lag > $late || $lag < $middle - 5.0} {
+        lappend changed $inst
+      }
+    }
   }
-  estimate_parasitics -placement
 }
 
 # Report each SRAM against its window
@@ -195,6 +241,10 @@ foreach entry $srams {
     incr outside
   }
   puts [format "cts_post: %s at %.1f ps, %+.1f ps from its stage's registers" [get_full_name $pin] $arrival $lag]
+}
+set delays 0
+dict for {inst chain} $chains {
+  incr delays [llength $chain]
 }
 puts "cts_post: $delays SRAM clock delay buffers, $outside SRAMs outside the window"
 

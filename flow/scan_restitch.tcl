@@ -143,7 +143,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan_restitch: chain $chain holds [llength $core_part] core_clk and [llength $axi_part] axi_clk flops"
 }
 
-# Remove the buffers left driving nothing, walking back along their inputs
+# Remove the buffers left driving nothing, walking back along their inputs. The tree's dummy loads stay.
 set removed 0
 set again 1
 while {$again} {
@@ -157,7 +157,8 @@ while {$again} {
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
       continue
     }
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] eq "CLOCK"} {
       continue
     }
     odb::dbInst_destroy $inst
