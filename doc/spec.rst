@@ -585,11 +585,12 @@ among the sizes that keep their clock slew within 50 ps at SS. A branch that
 stays early at its weakest size gets up to four delay buffers in front.
 
 The SRAM clock pins are left off the tree during CTS. Each SRAM then gets a
-clock buffer of its own beside its pin, whose input is hung on the leaf net of
-the tree that brings the SRAM within 20 ps ahead of and 5 ps behind its stage's
-flops. Upper tree nets are not used, since a load there moves every branch
-below it. Where no leaf net lies close enough to the aim, the SRAM's buffer is
-sized down to move it later. The SRAM hold time of 50 ps (estimate,
+clock buffer of its own beside its pin, hung on the latest ungated tree net
+near it that sees the clock before the middle of the SRAM's window, which
+reaches from 20 ps ahead of its stage's flops to 5 ps behind them. Delay
+buffers in front of the SRAM's buffer bring it into the window, and an SRAM
+that comes out late is moved to an earlier net. A near net is preferred to a
+far one whose long wire would make the SRAM late. The SRAM hold time of 50 ps (estimate,
 typical-only model, the same at every corner) is then met with about one delay
 cell (``HB*xp67``) on each SRAM input, placed beside the write windows. The
 delay cells are allowed in hold repair only, because they are too weak for any

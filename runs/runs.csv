@@ -12,3 +12,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 07,2026-12-20,23c6207 RTL with the c2d5c6c flow (FLOW_VARIANT=freeze),cts,,,,,,,54.1,56586 cells after synthesis; cts_balance 278.7 to 354.3 ps; 11954 hold buffers; stopped in the second sizing pass to free the machine for the run 06 ECO and CI
 06e,2026-12-20,47ff172 RTL with the 56525f9 flow and the 296a185 ECO (FLOW_VARIANT=base_eco),eco,1.4,0,5.3,0,0,10685,57,signoff run FAIL only on stale pending rows (24 passed; clocks ir rtl record open); 50 hold buffers and 1 port buffer; 436 nets rerouted with 0 violations
 08,2026-12-20,23c6207 RTL with the dbb4b71 flow (FLOW_VARIANT=freeze),cts,,,-31.3,,,,,buffered subtree under every gate; sinks 295.4 to 377.0 ps after sizing (placement parasitics); hold repair stopped with RSZ-0060 after 12564 buffers; flow returned to the run 06 tree
+09,2026-12-20,23c6207 RTL with the 9947d96 flow and the 12da2b8 grid,place,-29.85,-56.08,,,,,54.3,1.6:1 outline (die 242.352 x 151.470 um); analyze_power_grid at 86.8 mW with 15 VDD and 8 VSS feed points: old grid 7.93% and 17.98%; new grid 1.97% and 2.16%
+10a,2026-12-20,23c6207 RTL with the 9947d96 placement and the 613bf3e tree step (tree of run 06),cts,7.1,0,-21.6,,,,,hold endpoints below 10 ps 8099 stitched by location and 3583 by clock driver; 8921 hold buffers
+10b,2026-12-20,23c6207 RTL with the 9947d96 placement (subtree under every gate),cts,,,,,,,,hold endpoints 8747 and 3796; 10457 hold buffers; sinks 299.0 to 373.0 ps after sizing
+10d,2026-12-20,23c6207 RTL with the 9947d96 placement and the 613bf3e tree step,cts,,,,,,,,hold endpoints 8790 and 3864; 1477 HB delay cells in hold repair; stopped in the second sizing pass
+10d3,2026-12-20,23c6207 RTL with the 9947d96 placement without the sizing step,cts,,,,,,,,hold endpoints 7914 and 3180; 3112 HB delay cells; SRAMs -8.2 to +2.5 ps but one at -82.4 ps
