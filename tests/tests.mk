@@ -4,7 +4,8 @@ SIGNOFF_CONFIG := signoff/wse_engine.toml
 SIGNOFF_JOBS ?= 4
 RESULTS_BASE := build/flow/results/asap7/wse_engine/base
 
-.PHONY: test model-test unit-test bench signoff-function early ci ci-function ci-layout latency-table
+.PHONY: test model-test unit-test bench signoff-function early ci ci-function ci-layout ci-gate-placed \
+  check-floorplan-placed latency-table
 
 # Test the reference model, the SRAM model and one stage alone
 model-test:
@@ -33,9 +34,16 @@ early:
 
 ci-function: test signoff-function check-faults xprop-rtl
 
-ci-layout: ci-flow early
-	$(MAKE) check-floorplan PLACED_ODB=$(RESULTS_BASE)/3_3_place_gp.odb
-	$(MAKE) check-floorplan-fails ci-gate-fails
+# After global placement the layout checks read the database side by side.
+ci-layout:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) -j 4 --output-sync=target ci-gate-placed early check-floorplan-placed check-floorplan-fails ci-gate-fails
+
+ci-gate-placed:
+	$(MAKE) ci-gate PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+
+check-floorplan-placed:
+	$(MAKE) check-floorplan PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # Run the function checks beside the flow, since they share no files
 ci:
