@@ -15,7 +15,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final eco views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture picture-routed clean
+.PHONY: synth floorplan place cts route final eco views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture picture-routed clean resume-signoff
 
 synth:
 	$(ORFS) synth
@@ -90,6 +90,10 @@ views:
 # and the project's own checks on the ECO result. Every step runs even when an earlier one fails, and the target
 # fails if any did.
 signoff: clean
+	$(MAKE) resume-signoff
+
+# Continue the same steps from the last stage that is up to date.
+resume-signoff:
 	$(MAKE) final
 	status=0; \
 	$(MAKE) eco || status=1; \

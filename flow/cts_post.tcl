@@ -94,37 +94,57 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the latest tree net near a pin that sees the clock no later than wanted, within 30 um if there is one, else
-# within a reach that doubles up to 240 um. A long wire to a far net would make the SRAM late, while an early near net
-# is made up for by delay buffers.
-proc pick_net {iterm wanted} {
+# Find the latest tree net within 30 um of a pin that sees the clock no later than wanted, else within 60 um. Where
+# none is early enough, take the earliest net within 60 um and leave the SRAM late, since a far net's long wire
+# would make it later still.
+proc near_nets {iterm reach} {
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_arrival -1e9
-  foreach reach {30.0 60.0 120.0 240.0} {
-    set limit [ord::microns_to_dbu $reach]
-    foreach entry $::clock_tree_nets {
-      lassign $entry net arrival points
-      if {$arrival > $wanted || $arrival <= $best_arrival} {
-        continue
+  set limit [ord::microns_to_dbu $reach]
+  set near {}
+  foreach entry $::clock_tree_nets {
+    foreach point [lindex $entry 2] {
+      lassign $point found px py
+      if {abs($px - $x) + abs($py - $y) <= $limit} {
+        lappend near $entry
+        break
       }
-      foreach point $points {
-        lassign $point found px py
-        if {abs($px - $x) + abs($py - $y) <= $limit} {
-          set best $net
-          set best_arrival $arrival
-          break
-        }
+    }
+  }
+  return $near
+}
+
+proc pick_net {iterm wanted} {
+  foreach reach {30.0 60.0} {
+    set best ""
+    set best_arrival -1e9
+    foreach entry [near_nets $iterm $reach] {
+      lassign $entry net arrival points
+      if {$arrival <= $wanted && $arrival > $best_arrival} {
+        set best $net
+        set best_arrival $arrival
       }
     }
     if {$best ne ""} {
-      break
+      return $best
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 721 "no core_clk tree net early enough lies within 240 um of [[$iterm getInst] getName]"
+  foreach reach {60.0 240.0 1000.0} {
+    set best ""
+    set best_arrival 1e9
+    foreach entry [near_nets $iterm $reach] {
+      lassign $entry net arrival points
+      if {$arrival < $best_arrival} {
+        set best $net
+        set best_arrival $arrival
+      }
+    }
+    if {$best ne ""} {
+      utl::warn FLW 721 [format "no tree net near %s sees the clock by %.1f ps, %s taken at %.1f ps" \
+        [[$iterm getInst] getName] $wanted [get_full_name $best] $best_arrival]
+      return $best
+    }
   }
-  return $best
+  utl::error FLW 722 "no core_clk tree net for [[$iterm getInst] getName]"
 }
 
 # Give each SRAM a clock buffer of its own, 3 um west of its clock pin, hung on a nearby tree net that sees the
