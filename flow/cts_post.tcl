@@ -185,8 +185,8 @@ proc hang_sram {buffer chain net} {
   $input connect $net
 }
 
-# Measure each SRAM after every round. One that is late is hung on an earlier net, with its delay buffers removed,
-# and one that is more than 5 ps ahead of the middle of its window gets a delay buffer in front.
+# Measure each SRAM after every round. One that is late loses delay buffers, or without any is hung on an earlier
+# net, and one that is more than 5 ps ahead of the middle of its window gets delay buffers in front.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set delays 0
 set changed [dict keys $buffers]
@@ -204,18 +204,23 @@ for {set round 1} {$round <= 12 && [llength $changed] > 0} {incr round} {
     lassign $entry inst pin registers
     set lag [expr {[get_property $pin arrival_max_rise] - $registers}]
     set buffer [dict get $buffers $inst]
-    if {$lag > $late} {
-      set chain [dict get $chains $inst]
-      if {[llength $chain] > 0} {
-        set net [[[lindex $chain end] findITerm A] getNet]
-        foreach delay $chain {
-          set output [[$delay findITerm Y] getNet]
-          odb::dbInst_destroy $delay
-          odb::dbNet_destroy $output
-        }
-        [$buffer findITerm A] connect $net
-        dict set chains $inst {}
+    if {$lag > $late && [llength [dict get $chains $inst]] > 0} {
+      # Take off about one delay buffer for every 12 ps behind the middle, from the tree end of the chain
+      for {set count [expr {max(1, int(ceil(($lag - $middle) / 12.0)))}]} \
+        {$count > 0 && [llength [dict get $chains $inst]] > 0} {incr count -1} {
+        set chain [dict get $chains $inst]
+        set last [lindex $chain end]
+        set net [[$last findITerm A] getNet]
+        set output [[$last findITerm Y] getNet]
+        set next [expr {[llength $chain] > 1 ? [[lindex $chain end-1] findITerm A] : [$buffer findITerm A]}]
+        $next disconnect
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        $next connect $net
+        dict set chains $inst [lrange $chain 0 end-1]
       }
+      incr added
+    } elseif {$lag > $late} {
       dict set wanted $inst [expr {[dict get $wanted $inst] - ($lag - $middle)}]
       lappend changed $inst
     } elseif {$lag < $middle - 5.0} {
