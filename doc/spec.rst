@@ -587,10 +587,10 @@ stays early at its weakest size gets up to four delay buffers in front.
 The SRAM clock pins are left off the tree during CTS. Each SRAM then gets a
 clock buffer of its own beside its pin, hung on the latest ungated tree net
 near it that sees the clock before the middle of the SRAM's window, which
-reaches from 20 ps ahead of its stage's flops to 5 ps behind them. Delay
-buffers in front of the SRAM's buffer bring it into the window, and an SRAM
-that comes out late is moved to an earlier net. A near net is preferred to a
-far one whose long wire would make the SRAM late. The SRAM hold time of 50 ps (estimate,
+reaches from 20 ps ahead of its stage's flops to 5 ps behind them. Only nets within
+60 µm are used, because a far net's long wire would make the SRAM late. Delay
+buffers in front of the SRAM's buffer bring it into the window. An SRAM that
+comes out late loses delay buffers, or, without any, moves to an earlier net. The SRAM hold time of 50 ps (estimate,
 typical-only model, the same at every corner) is then met with about one delay
 cell (``HB*xp67``) on each SRAM input, placed beside the write windows. The
 delay cells are allowed in hold repair only, because they are too weak for any
