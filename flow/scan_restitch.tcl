@@ -13,7 +13,7 @@ set chains 8
 # Collect the scan flops with their clock driver net and arrival
 set axi_flops {}
 foreach cell [all_registers -clock axi_clk -cells] {
-  dict set axi_flops [get_full_name $cell] 1
+  dict set axi_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 set flops {}
 foreach inst [$block getInsts] {

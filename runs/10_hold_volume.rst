@@ -48,9 +48,12 @@ again after the tree, by clock driver in falling order of mean arrival (``flow/s
      - 8,099
      - 3,583
 
-The 212 axi_clk flops sit in chains 3 and 4 (5 and 8 of them after the new stitch, 1, 75 and 136 in chains 2 to 4
-before) and now end those chains behind a ``DLLx1`` lockup latch each. The dozen hops still counted between the
-clocks are the latch-to-flop and chain-end paths. With the buffered subtrees (trial D3) the classes were 7,914
+In these trials the stitch recognised only 13 of the 212 axi_clk flops (5 in chain 3 and 8 in chain 4), because
+it looked up the database's instance names among the timer's, which differ for names with bus indices. Those 13
+end their chains behind a ``DLLx1`` lockup latch each. The other 199 were ordered with the core_clk drivers as
+groups of their own, so their hops between the clocks are among the dozen counted above and rely on hold repair.
+The lookup goes through the database since commit 4e1a0c1, which a probe on the same placement confirmed (212 of
+212). With the buffered subtrees (trial D3) the classes were 7,914
 before and 3,180 after the new stitch, 263 of them scan hops between drivers.
 
 Hold repair
