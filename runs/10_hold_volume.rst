@@ -52,7 +52,7 @@ In these trials the stitch recognised only 13 of the 212 axi_clk flops (5 in cha
 it looked up the database's instance names among the timer's, which differ for names with bus indices. Those 13
 end their chains behind a ``DLLx1`` lockup latch each. The other 199 were ordered with the core_clk drivers as
 groups of their own, so their hops between the clocks are among the dozen counted above and rely on hold repair.
-The lookup goes through the database since commit 4e1a0c1, which a probe on the same placement confirmed (212 of
+The lookup goes through the database since commit 241f87b, which a probe on the same placement confirmed (212 of
 212). With the buffered subtrees (trial D3) the classes were 7,914
 before and 3,180 after the new stitch, 263 of them scan hops between drivers.
 
