@@ -9,67 +9,52 @@ to three time steps at constant memory bandwidth. Settings and tile commands arr
 ![placed wse_engine](runs/placed.png)
 
 The picture is the placed design of run 02e (three stage columns, west to east, each with its SRAM stack at the
-north edge). `runs/routed.png` shows the routed run 06, whose fill covers the core.
+north edge), on the outline before the 1.6:1 change.
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 23c6207: from there on, an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The die outline at RTL freeze is
-241.488 x 152.550 um (die_area_um2 = 36839.0), core 237.168 x 148.230 um, the same in runs 06 and 07.
+from a report, a review or a failing test, named in its commit. The die is 242.352 x 151.470 um (1.6000:1,
+36,709 um2 against the frozen 36,839 um2), core 238.032 x 147.150 um at 54.3%.
 
-Closed: the specification, the RTL at full size (STAGES = 3, six SRAMs), the self-checking testbench with its
-throughput figure, the cases of the second plan reading (DR-18 to DR-23), the constraints of both modes, and the
-flow from synthesis through scan insertion, clock tree, routing with no violation, an ECO stage and GDS (run 06
-and its ECO, run 06e). The sign-off
-command's function checks (lock, design, bench, coverage, mutants, faults) pass on the committed RTL.
+Run 11 is the first route of the frozen RTL. It is a `make signoff` in a clean checkout of 23f29b0, which stopped
+in its tree step (FLW-0721) and was continued with `make resume-signoff` from the clock-tree stage at edf74c5. The
+commits between the two change only the tree step (`flow/cts_post.tcl`), the Makefile, the specification and
+records, so synthesis, floorplan and placement are those of 23f29b0. The figures below name the run and stage
+they come from.
 
-Open: the best routed database is run 06 with its ECO (run 06e, `FLOW_VARIANT=base_eco`, RTL 47ff172). Its
-`signoff run` meets setup and hold in both modes at every corner and passes 24 checks; clock-pin slew, the IR drop
-of both rails, the match with the frozen RTL and the record of figures stay open, each in `signoff/pending` with
-its figure and cause. The frozen RTL has not been routed yet. A clock tree with a buffered subtree under every gate
-(run 08) stopped in hold repair at the buffer limit, so the flow keeps the tree of run 06. The section Full pass
-below gives every check.
+Closed since run 06: the outline at 1.6:1 within the frozen area; the hold repair volume (the hold endpoints by
+class, the scan chains stitched again by clock driver after the tree, and hold repair with delay cells: 1,259 cells
+in the tree step and 1,430 buffers at global route in run 11, against 13,407 in run 06); the buffered subtree under
+every clock gate; the SRAM clocks within their window at the tree step; the power grid derived from the current
+(1.97% and 2.16% on the placed database, run 09); the hand-off views and their checks; the latency table at
+STAGES 2, 3 and 4.
+
+Open: the routed figures of run 11 and its sign-off run, and with them the clock-pin slew, the IR drop of both rails
+and the match with the frozen RTL, each of which was open after run 06; the record of figures (`signoff/pending`).
+Only 13 of the 212 axi_clk flops sit behind the scan lockup latches in run 11, because the stitch looked their names
+up wrongly (fixed in 241f87b, not yet routed); the other crossings of the chains between the clocks rely on hold
+repair.
+
+The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are recorded in
+`runs/06_full_pass.rst`, the hold classes in `runs/10_hold_volume.rst` and the power grid in
+`runs/09_power_grid.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sustained updates per cycle (bench) | >= 2.4375 | 2.4375 | `signoff run --only bench`, 23c6207 |
-| cascade latency, ACTIVE_S = 1, 2, 3 | 532·A + 3 cycles | 535, 1067, 1599 | bench test `active_s`, 23c6207 |
+| cascade latency, ACTIVE_S = 1 to 4 | 532·A + 3 cycles | 535, 1067, 1599, 2131 at STAGES = 2, 3 and 4 | `make latency-table`, 62040d5 and 9947d96 |
 | arithmetic latency per stage | 11 enabled cycles in every stage | 11 at stage positions 0 to 3 | `tests/stage`, f7ed101 |
 | coverage, lines and branches | >= 90% | 348/348, 157/157 | `signoff run --only coverage`, 769dcb5 |
 | mutants caught | >= 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only mutants`, 769dcb5 |
-| cells (STAGES = 3) | about 51,000, at most 102,000 | 56,586 after synthesis | run 07, 23c6207 |
-| starting utilisation, outline | 54%, 1.6:1 | 54.1%, 1.600 | run 07, 23c6207 |
-| global route overflow | 0 | 0 | run 06, 47ff172 RTL |
-| clock insertion core_clk, axi_clk (SS, extracted) | 350 ps, 420 ps | 300.8 ps, 316.5 ps | run 06 routed, `make clocks` |
-| clock skew, crossing skew (SS, extracted) | 80 ps, 80 ps | 76.1 ps, 68.2 ps | run 06 routed, `make clocks` |
-| clock-pin slew at TT (sign-off) | 60 ps | 192.2 ps (FAIL, 6,778 of 13,907 pins) | run 06e, `signoff run` |
-| setup, every mode and corner (sign-off) | >= 0 | +1.4 ps (run 06: -54.5 ps on the row-count path, fixed in RTL by 23c6207) | run 06e, `signoff run` |
-| hold, every mode and corner (sign-off) | >= 0 | +5.3 ps (run 06: -28.1 ps on scan_in paths) | run 06e, `signoff run` |
-| detailed route, antennas | 0 | 0 violations, 0 antenna violations | run 06 |
-| static IR drop VDD, VSS | 3% | 5.31%, 10.11% (FAIL) | run 06e, `signoff run` |
-| power on the bench workload (TT) | | 86.8 mW, 41.6 mW of it in the SRAMs (estimate) | run 06e, `signoff run` |
-| enable and shadow fanout | <= 48 sinks | 25 | run 06 routed, `make fanout` |
-| SLVT share | <= 32% of cells | 5.42% | run 06 routed, `make vt` |
-| scan shift through all 8 chains | every bit | 13,907 flops, 0 wrong | run 06 `5_1_grt`, `make scan-shift` |
-
-## Full pass
-
-`signoff run signoff/wse_engine.toml` ran with every check in both modes (func, shift) and at SS, TT and FF, first
-on run 06 (RTL 47ff172, flow 56525f9, routed with no violation), then on its ECO (run 06e, `make eco`). Excerpts
-of both are in `runs/06_signoff.txt` and `runs/06e_signoff.txt`, and the record in `runs/06_full_pass.rst`.
-
-| check | run 06 | run 06e (the best database) |
-|---|---|---|
-| lock, design, bench, coverage, mutants, faults, goals | pass (bench 2.4375 updates per cycle) | pass |
-| gatesim, size, equiv, crossings, structure | pass, but structure failed on unlisted tied and unread ports | pass (ports listed under `[[allow]]`) |
-| placement, macros, grid, routing, lvs, drc, parasitics, corners | pass (DRC on 80 of 400 windows; no LVS deck for ASAP7, the metal was traced) | pass |
-| power, sdc, constrained, exceptions | pass (86.8 mW at TT on the workload) | pass |
-| slack | setup -54.5 ps (row count), hold -28.1 ps (scan_in paths) | pass: setup +1.4 ps, hold +5.3 ps |
-| electrical | scan_in[6] without a port buffer | pass |
-| clocks | clock-pin slew 192.2 ps at TT against 60 ps | open, as run 06 |
-| ir | VDD 5.31%, VSS 10.11% against 3% | open, as run 06 |
-| rtl | 165 registers differ: the layout is of 47ff172, the RTL now of 23c6207 | open, as run 06 |
-| record | no figures recorded yet | open |
+| cells (STAGES = 3) | about 51,000, at most 102,000 | 55,471 after placement resizing | run 11, 23f29b0 |
+| starting utilisation, outline | 54%, 1.6:1 die, <= 36,839 um2 | 54.3%, 1.6000, 36,709 um2 | run 11, 23f29b0, `make check-floorplan` |
+| hold cells inserted | about 3,200 (two per SRAM input) | 1,259 delay cells (tree step) and 1,430 buffers (global route) | run 11, edf74c5 |
+| SRAM clock against its stage's registers | -20 to +5 ps | -18.6 to +4.7 ps (placement parasitics) | run 11 tree step, edf74c5 |
+| core_clk sinks after sizing | skew <= 80 ps | 302.2 to 374.9 ps (placement parasitics) | run 11 tree step, edf74c5 |
+| global route overflow, setup, hold | 0, >= 0, >= 0 | 0, +0.28 ps, met with 10 ps margin | run 11 global route, edf74c5 |
+| static IR drop VDD, VSS (placed, analyze_power_grid) | 3% | 1.97%, 2.16% | run 09, 12da2b8 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,519 s, passed (run 11 beside it) | 36509f4 |
 
 ## Tools
 
@@ -88,6 +73,9 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
 | `make eco` | timing repair on the routed database, rerouted, in `FLOW_VARIANT=base_eco` |
 | `make signoff` | a clean rebuild to GDS, the ECO and the views, then `signoff run` on the ECO result and the project's own checks |
+| `make resume-signoff` | the same steps without the clean, from the last stage that is up to date |
+| `make latency-table` | the cascade latency at every ACTIVE_S with STAGES = 2, 3 and 4 on the RTL (about four minutes, not in CI) |
+| `make picture-routed` | the routed layout picture without fill (cells, SRAMs, M7 and the grid on M8 and M9) |
 | `make check-floorplan`, `make fanout`, `make vt`, `make utilisation`, `make xprop`, `make scan-shift` | the project's own checks on the latest database |
 | `signoff run signoff/wse_engine.toml` | the full sign-off run |
 
@@ -106,5 +94,6 @@ picture. `.ci/run` installs pytest and xvfb.
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan and clock hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
-| `doc/` | the specification, the interface document and the design review |
+| `doc/` | the specification, the interface document, the integration notes and the design review |
+| `views/` | the committed hand-off views (LEF, Liberty at SS and FF), copied from `make views` at release |
 | `runs/` | the table of runs and a record of each run that decided something |
