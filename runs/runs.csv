@@ -17,3 +17,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 10b,2026-12-20,23c6207 RTL with the 9947d96 placement (subtree under every gate),cts,,,,,,,,hold endpoints 8747 and 3796; 10457 hold buffers; sinks 299.0 to 373.0 ps after sizing
 10d,2026-12-20,23c6207 RTL with the 9947d96 placement and the 613bf3e tree step,cts,,,,,,,,hold endpoints 8790 and 3864; 1477 HB delay cells in hold repair; stopped in the second sizing pass
 10d3,2026-12-20,23c6207 RTL with the 9947d96 placement without the sizing step,cts,,,,,,,,hold endpoints 7914 and 3180; 3112 HB delay cells; SRAMs -8.2 to +2.5 ps but one at -82.4 ps
+11,2026-12-20,23c6207 RTL; clean checkout of 23f29b0 to placement and edf74c5 from the tree step,cts,-11.2,-20.3,-3.5,,,,,SRAMs -18.6 to +4.7 ps; hold endpoints 8829 by location and 3826 by driver; 1259 delay cells; core_clk 302.2 to 374.9 ps (placement parasitics)
+11,2026-12-20,23c6207 RTL; clean checkout of 23f29b0 to placement and edf74c5 from the tree step,global route,0.28,0,,0,,,,1430 hold buffers (1086 endpoints); 0 antenna violations; scan shift PASS on 5_1_grt (13924 flops; 2 lockup latches)
