@@ -98,8 +98,9 @@ built.
        write windows.
      - ``scripts/check_clocks``, ``signoff run`` timing (FF hold at the SRAM
        pins)
-     - open, core_clk skew is 106.3 ps in run 03b, and the SRAM clocks land from 9 ps ahead to 31 ps behind their
-       stage's registers
+     - open until run 11 is routed; at its tree step (placement parasitics) the SRAM clocks land from 18.6 ps ahead
+       to 4.7 ps behind their stage's registers and the core_clk skew is 72.8 ps, with 1,259 delay cells of hold
+       repair there and 1,430 buffers at global route
    * - DR-9
      - The SRAM is 975 M4 pitches tall, so with an MX and an R0 SRAM abutted
        or 2 µm apart, all 521 signal pins of one of them lie half a pitch off
@@ -173,7 +174,8 @@ built.
      - Point sources on M9 at the bump grid stated in the specification,
        section Power grid and IR drop.
      - ``signoff run`` ir
-     - fails in run 06 sign-off: VDD 5.31%, VSS 10.11% against 3% (listed in signoff/pending)
+     - failed in run 06 sign-off (VDD 5.31%, VSS 10.11% against 3%); the grid derived in run 09 gives 1.97% and
+       2.16% on the placed database with analyze_power_grid, and sign-off judges it once run 11 is routed
    * - DR-18
      - A queued tile with equal settings joins the running one without a
        drain, so when its input is computed from the running tile's output
