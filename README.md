@@ -31,7 +31,11 @@ every clock gate; the SRAM clocks within their window at the tree step; the powe
 STAGES 2, 3 and 4.
 
 Open: the routed figures of run 11 and its sign-off run, and with them the clock-pin slew, the IR drop of both rails
-and the match with the frozen RTL, each of which was open after run 06; the record of figures (`signoff/pending`).
+and the match with the frozen RTL, each of which was open after run 06; the record of figures (`signoff/pending`);
+the committed views and the release. Run 11 was in detailed routing when these figures were written (0th
+iteration at 80% after 71 minutes, 13,227 violations open, which the later iterations repair); its results are
+saved after each stage, and `make resume-signoff` in its checkout continues from the last one. No sign-off run has
+judged the frozen RTL yet, so the verdict of run 06e (SIGNOFF FAIL, 24 checks passed) is still the latest.
 Only 13 of the 212 axi_clk flops sit behind the scan lockup latches in run 11, because the stitch looked their names
 up wrongly (fixed in 241f87b, not yet routed); the other crossings of the chains between the clocks rely on hold
 repair.
