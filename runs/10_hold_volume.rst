@@ -48,14 +48,14 @@ again after the tree, by clock driver in falling order of mean arrival (``flow/s
      - 8,099
      - 3,583
 
-In these trials the stitch recognised only 13 of the 212 axi_clk flops (5 in chain 3 and 8 in chain 4), because
-it looked up the database's instance names among the timer's, which differ for names with bus indices. Those 13
-end their chains behind a ``DLLx1`` lockup latch each. The other 199 were ordered with the core_clk drivers as
-groups of their own, so their hops between the clocks are among the dozen counted above and rely on hold repair.
-The lookup goes through the database since commit 241f87b. Trial F ran that tree step on run 11's placement
-(stopped before repair): chains 3 and 4 then end with 76 and 136 axi_clk flops behind their latches, and no scan
-hop between the clocks is left below the margin (20 in run 11's own tree step). With the buffered subtrees (trial D3) the classes were 7,914
-before and 3,180 after the new stitch, 263 of them scan hops between drivers.
+In these trials the stitch recognised only 13 of the 212 axi_clk flops (5 in chain 3 and 8 in chain 4), because it
+looked up the database's instance names among the timer's, which differ for names with bus indices. Those 13 end
+their chains behind a ``DLLx1`` lockup latch each. The other 199 were ordered with the core_clk drivers as groups of
+their own, so their hops between the clocks are among the dozen counted above and rely on hold repair. The lookup
+goes through the database since commit 241f87b. Trial F ran that tree step on run 11's placement (stopped before
+repair): chains 3 and 4 then end with 76 and 136 axi_clk flops behind their latches, and no scan hop between the
+clocks is left below the margin (20 in run 11's own tree step). With the buffered subtrees (trial D3) the classes
+were 7,914 before and 3,180 after the new stitch, 263 of them scan hops between drivers.
 
 Hold repair
 ===========
