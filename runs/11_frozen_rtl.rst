@@ -68,3 +68,22 @@ Pin access took 14 minutes (the new grid's via stacks), global routing 3 minutes
 1,430 hold buffers for 1,086 endpoints, which were short again after the second sizing pass and on global-route
 parasitics, and left setup at +0.28 ps (TNS 0) and no antenna violation. ``make scan-shift`` on ``5_1_grt.odb``
 shifted a pattern through all eight chains (13,924 flops, 2 lockup latches) with no wrong bit.
+
+Detailed route
+==============
+
+Detailed routing runs much slower than in run 06 (about 80 minutes in all there). Pin access took 14 minutes again,
+and the 0th iteration took 102 minutes on 8 threads and 25 GB, ending with 23,835 violations::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    245      0    245      0     37      0     25      0
+   EOL                  0      0    875      0    326      0    206      0     12      0     21      0      2
+   Metal Spacing       38      0    513      0   2365      0    233      0    287      0    140      0     12
+   Recheck             26      0   4286      0   2782      0    584      0    111      0     26      0      2
+   Short                0      1   2049     94    736     27    233     40    222      8    141      3      1
+   eolKeepOut           0      0   4785      0    958      0   1000      0     54      0     78      0      6
+
+Almost all of them are on M2 and M3, where the cells' pins are reached. The likely cause is the new grid's M5
+straps at 2.7 um, which put a V2 to V4 stack on every cell rail every 1.35 um and block M3 and M4 tracks beside
+the pins. The grid's derivation (run 09) gives that halving only 0.24 mV, so M5 at 5.4 um, as before, is the first
+change to try if the later iterations do not converge. This section is written while the 1st iteration runs.
