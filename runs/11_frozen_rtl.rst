@@ -86,4 +86,11 @@ and the 0th iteration took 102 minutes on 8 threads and 25 GB, ending with 23,83
 Almost all of them are on M2 and M3, where the cells' pins are reached. The likely cause is the new grid's M5
 straps at 2.7 um, which put a V2 to V4 stack on every cell rail every 1.35 um and block M3 and M4 tracks beside
 the pins. The grid's derivation (run 09) gives that halving only 0.24 mV, so M5 at 5.4 um, as before, is the first
-change to try if the later iterations do not converge. This section is written while the 1st iteration runs.
+change to try if the later iterations do not converge. The 1st iteration reached 20% in 25 minutes, so it would have taken about two hours, and run 11 was stopped
+there, with no routed database. Its saved stages end at ``5_1_grt.odb``.
+
+Not done
+========
+
+Detailed route, the final report, the ECO, the views and the sign-off run of the frozen RTL. No figure of this run
+has been judged by ``signoff run``.

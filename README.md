@@ -32,9 +32,10 @@ STAGES 2, 3 and 4.
 
 Open: the routed figures of run 11 and its sign-off run, and with them the clock-pin slew, the IR drop of both rails
 and the match with the frozen RTL, each of which was open after run 06; the record of figures (`signoff/pending`);
-the committed views and the release. Run 11 was in detailed routing when these figures were written (0th
-iteration at 80% after 71 minutes, 13,227 violations open, which the later iterations repair); its results are
-saved after each stage, and `make resume-signoff` in its checkout continues from the last one. No sign-off run has
+the committed views and the release. Run 11 was stopped in detailed routing: its 0th iteration took 102 minutes
+and left 23,835 violations, almost all on M2 and M3, and the 1st iteration would have taken about two hours
+(`runs/11_frozen_rtl.rst`). The likely cause is the new grid's M5 straps at 2.7 um, whose via stacks on every cell
+rail crowd the pins' layers. No sign-off run has
 judged the frozen RTL yet, so the verdict of run 06e (SIGNOFF FAIL, 24 checks passed) is still the latest.
 Only 13 of the 212 axi_clk flops sit behind the scan lockup latches in run 11, because the stitch looked their names
 up wrongly (fixed in 241f87b, not yet routed); the other crossings of the chains between the clocks rely on hold
