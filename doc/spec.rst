@@ -771,18 +771,20 @@ of the logic, since flops and clock gates cluster.
      - 0.24 mV
      - 0.1%
    * - V2 to V4 at each rail (3, 2 and 2 cuts, 20 Ω) and the M1 and M2 rails
-       between M5 straps 2.7 µm apart
-     - 0.43 mV
-     - 0.43 mV
-     - 0.1%
+       between M5 straps 5.4 µm apart
+     - 3.9 mV
+     - 3.9 mV
+     - 0.6%
    * - total
-     - 11.2 mV (1.6%)
-     - 8.8 mV (1.3%)
-     - 2.3% (16.1 mV)
+     - 14.7 mV (2.1%)
+     - 12.3 mV (1.8%)
+     - 2.8% (19.6 mV)
 
-The 0.7% left over covers what the formulas leave out: the die edges beside
-the outer feed points, the crowding of cells and SRAM pins, and the sign-off
-command's own resistances.
+The formula gives 0.43 mV for the rail term with M5 at 2.7 µm. At 5.4 µm the
+IR analysis adds 3.5 mV on each rail, and that figure is taken here. The 0.2%
+left over covers what the formulas leave out: the die edges beside the outer
+feed points, the crowding of cells and SRAM pins, and the sign-off command's
+own resistances.
 
 Grid
 ----
@@ -797,9 +799,12 @@ own net, where the current can leave in four directions at once. pdngen keeps
 the sum of both straps' spacing rules between straps of two commands, so a
 VDD strap wider than 0.5 µm would need 1.5 µm of gap. That keeps VDD at
 0.45 µm. The M7 straps lie under the M9 straps of the same net, so that M9, M8
-and M7 meet in one via stack at every M8 crossing. M5 at twice the old density
-shortens the cell rails between via stacks, where flops crowd beside the
-SRAMs.
+and M7 meet in one via stack at every M8 crossing. M5 keeps the pitch of
+5.4 µm. At 2.7 µm it would shorten the cell rails between via stacks, but its
+V2 to V4 stack on every rail every 1.35 µm crowds the layers where the cells'
+pins are reached (run 11 left 23,835 violations on M2 and M3 after its first
+detailed-route pass), so the rail term of the budget is taken at 5.4 µm from
+the IR analysis rather than from the formula.
 
 .. list-table::
    :header-rows: 1
@@ -831,9 +836,9 @@ SRAMs.
      - 20%
    * - M5
      - 0.12
-     - 2.7
+     - 5.4
      - 0.072 µm between VDD and VSS
-     - 8.9%
+     - 4.4%
    * - M1, M2
      - 0.018
      - 0.54
@@ -860,8 +865,10 @@ SRAMs.
 
 The cut pitches of V6, V7 and V8 are wider than the technology LEF allows,
 because the DRC deck needs them. The IR analysis of the placed database of
-run 09 gives 1.97% on VDD and 2.16% on VSS with these resistances, and 2.12%
-and 2.36% with 0.4 Ω/sq on M8 and M9.
+run 09 gives 1.97% on VDD and 2.16% on VSS with M5 at 2.7 µm and these
+resistances, and 2.12% and 2.36% with 0.4 Ω/sq on M8 and M9. With M5 at
+5.4 µm the same analysis gives 2.47% and 2.64%, which leaves 0.36% of the
+limit on VSS.
 
 Timing budgets at SS
 ====================

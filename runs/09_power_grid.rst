@@ -141,3 +141,21 @@ The sign-off figures, with the workload's own activity, the clock tree and the k
 for the next full route. The grid was neither routed nor checked against the DRC deck. The M8 and M9 straps keep
 the 1.0 um wide-metal spacing and the via cut pitches of run 06, but only the ``drc`` check of that route can
 show the deck's view.
+
+M5 back at 5.4 um (run 09b)
+===========================
+
+Run 11 routed this grid and stopped in detailed routing with 23,835 violations after the 0th iteration, almost all
+on M2 and M3. With M5 at 2.7 um every cell rail gets a V2 to V4 stack every 1.35 um, which crowds the layers where
+the pins are reached, so ``flow/pdn.tcl`` puts M5 back at 5.4 um and keeps the rest of the grid. The same analysis
+on the same placed database, with the same feed points and power, then gives::
+
+   Net              : VDD
+   Worstcase IR drop: 1.73e-02 V
+   Percentage drop  : 2.47 %
+   Net              : VSS
+   Worstcase IR drop: 1.85e-02 V
+   Percentage drop  : 2.64 %
+
+The worst VSS cell is at (124.9, 104.2) um (``runs/09b_ir_vss.png``, ``scripts/ir_map.py``). That leaves 0.36% of
+the limit on VSS. This grid has not been routed yet, and sign-off has not judged it.
