@@ -27,7 +27,7 @@ Closed since run 06: the outline at 1.6:1 within the frozen area; the hold repai
 class, the scan chains stitched again by clock driver after the tree, and hold repair with delay cells: 1,259 cells
 in the tree step and 1,430 buffers at global route in run 11, against 13,407 in run 06); the buffered subtree under
 every clock gate; the SRAM clocks within their window at the tree step; the power grid derived from the current
-(1.97% and 2.16% on the placed database, run 09); the hand-off views and their checks; the latency table at
+(2.47% and 2.64% on the placed database with M5 at 5.4 um, run 09b); the hand-off views and their checks; the latency table at
 STAGES 2, 3 and 4.
 
 Open: the routed figures of run 11 and its sign-off run, and with them the clock-pin slew, the IR drop of both rails
@@ -35,7 +35,9 @@ and the match with the frozen RTL, each of which was open after run 06; the reco
 the committed views and the release. Run 11 was stopped in detailed routing: its 0th iteration took 102 minutes
 and left 23,835 violations, almost all on M2 and M3, and the 1st iteration would have taken about two hours
 (`runs/11_frozen_rtl.rst`). The likely cause is the new grid's M5 straps at 2.7 um, whose via stacks on every cell
-rail crowd the pins' layers. No sign-off run has
+rail crowd the pins' layers, so ac1966b puts M5 back at 5.4 um (2.47% and 2.64% on the placed database, run 09b).
+Run 12, `make signoff` in a clean checkout of ac1966b, was started with that grid and had not reached routing when
+this README was written. No sign-off run has
 judged the frozen RTL yet, so the verdict of run 06e (SIGNOFF FAIL, 24 checks passed) is still the latest.
 Only 13 of the 212 axi_clk flops sit behind the scan lockup latches in run 11, because the stitch looked their names
 up wrongly (fixed in 241f87b, not yet routed); the other crossings of the chains between the clocks rely on hold
@@ -58,7 +60,8 @@ The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are
 | SRAM clock against its stage's registers | -20 to +5 ps | -18.6 to +4.7 ps (placement parasitics) | run 11 tree step, edf74c5 |
 | core_clk sinks after sizing | skew <= 80 ps | 302.2 to 374.9 ps (placement parasitics) | run 11 tree step, edf74c5 |
 | global route overflow, setup, hold | 0, >= 0, >= 0 | 0, +0.28 ps, met with 10 ps margin | run 11 global route, edf74c5 |
-| static IR drop VDD, VSS (placed, analyze_power_grid) | 3% | 1.97%, 2.16% | run 09, 12da2b8 |
+| static IR drop VDD, VSS (placed, analyze_power_grid) | 3% | 2.47%, 2.64% with M5 at 5.4 um (1.97%, 2.16% at 2.7 um) | runs 09b and 09, ac1966b and 12da2b8 |
+| detailed route | 0 violations | run 11 stopped in its 1st iteration, 23,835 violations after the 0th | run 11, edf74c5 |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,519 s, passed (run 11 beside it) | 36509f4 |
 
 ## Tools
