@@ -23,25 +23,25 @@ commits between the two change only the tree step (`flow/cts_post.tcl`), the Mak
 records, so synthesis, floorplan and placement are those of 23f29b0. The figures below name the run and stage
 they come from.
 
-Closed since run 06: the outline at 1.6:1 within the frozen area; the hold repair volume (the hold endpoints by
-class, the scan chains stitched again by clock driver after the tree, and hold repair with delay cells: 1,259 cells
-in the tree step and 1,430 buffers at global route in run 11, against 13,407 in run 06); the buffered subtree under
-every clock gate; the SRAM clocks within their window at the tree step; the power grid derived from the current
-(2.47% and 2.64% on the placed database with M5 at 5.4 um, run 09b); the hand-off views and their checks; the latency table at
-STAGES 2, 3 and 4.
+Closed since run 06: the outline at 1.6:1 within the frozen area, and the latency table at STAGES 2, 3 and 4. Done,
+but judged at the tree step, global route or placement only, since no routed database of the frozen RTL exists yet:
+the hold repair volume (the hold endpoints by class, the scan chains stitched again by clock driver after the tree,
+and hold repair with delay cells: 1,259 cells in the tree step and 1,430 buffers at global route in run 11, against
+13,407 in run 06); the buffered subtree under every clock gate; the SRAM clocks within their window at the tree
+step; the power grid derived from the current (2.47% and 2.64% on the placed database with M5 at 5.4 um, run 09b);
+the hand-off views and their checks (tried on placed databases only).
 
-Open: the routed figures of run 11 and its sign-off run, and with them the clock-pin slew, the IR drop of both rails
-and the match with the frozen RTL, each of which was open after run 06; the record of figures (`signoff/pending`);
-the committed views and the release. Run 11 was stopped in detailed routing: its 0th iteration took 102 minutes
-and left 23,835 violations, almost all on M2 and M3, and the 1st iteration would have taken about two hours
-(`runs/11_frozen_rtl.rst`). The likely cause is the new grid's M5 straps at 2.7 um, whose via stacks on every cell
-rail crowd the pins' layers, so ac1966b puts M5 back at 5.4 um (2.47% and 2.64% on the placed database, run 09b).
-Run 12, `make signoff` in a clean checkout of ac1966b, was started with that grid and had not reached routing when
-this README was written. No sign-off run has
-judged the frozen RTL yet, so the verdict of run 06e (SIGNOFF FAIL, 24 checks passed) is still the latest.
-Only 13 of the 212 axi_clk flops sit behind the scan lockup latches in run 11, because the stitch looked their names
-up wrongly (fixed in 241f87b, not yet routed); the other crossings of the chains between the clocks rely on hold
-repair.
+Open: a routed database of the frozen RTL and its sign-off run, and with them the clock-pin slew, the IR drop of
+both rails and the match with the frozen RTL, each of which was open after run 06; the record of figures
+(`signoff/pending`); the committed views and the release. Run 11 was stopped in detailed routing: its 0th iteration
+took 102 minutes and left 23,835 violations, almost all on M2 and M3, and the 1st iteration would have taken about
+two hours (`runs/11_frozen_rtl.rst`). The likely cause is the new grid's M5 straps at 2.7 um, whose via stacks on
+every cell rail crowd the pins' layers, so ac1966b puts M5 back at 5.4 um (2.47% and 2.64% on the placed database,
+run 09b). Run 12, `make signoff` in a clean checkout of ac1966b, was started with that grid and had not reached
+routing when this README was written. No sign-off run has judged the frozen RTL yet, so the verdict of run 06e
+(SIGNOFF FAIL, 24 checks passed) is still the latest. Only 13 of the 212 axi_clk flops sit behind the scan lockup
+latches in run 11, because the stitch looked their names up wrongly (fixed in 241f87b, not yet routed); the other
+crossings of the chains between the clocks rely on hold repair.
 
 The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are recorded in
 `runs/06_full_pass.rst`, the hold classes in `runs/10_hold_volume.rst` and the power grid in
