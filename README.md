@@ -62,7 +62,7 @@ The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are
 | global route overflow, setup, hold | 0, >= 0, >= 0 | 0, +0.28 ps, met with 10 ps margin | run 11 global route, edf74c5 |
 | static IR drop VDD, VSS (placed, analyze_power_grid) | 3% | 2.47%, 2.64% with M5 at 5.4 um (1.97%, 2.16% at 2.7 um) | runs 09b and 09, ac1966b and 12da2b8 |
 | detailed route | 0 violations | run 11 stopped in its 1st iteration, 23,835 violations after the 0th | run 11, edf74c5 |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,519 s, passed (run 11 beside it) | 36509f4 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,405 s, passed (run 12 beside it); 1,519 s at 36509f4 | 790fee9 |
 
 ## Tools
 
