@@ -58,7 +58,7 @@ been routed yet.
 IR analysis
 ===========
 
-``3_place.odb`` of ``FLOW_VARIANT=base`` was copied to ``/var/cache/wse_engine/ir_trial``. In an OpenROAD session
+``3_place.odb`` of ``FLOW_VARIANT=base`` was copied to a scratch folder. In an OpenROAD session
 with the TT libraries and ``flow/setrc.tcl``, ``pdngen -ripup`` removed its grid, and ``flow/pdn.tcl`` and
 ``pdngen`` built the new one. ``check_power_grid`` found both nets connected. pdngen removed 181 M2 to M5 stacks on
 the VSS strap at x = 83.502 um, which ends on the halo of the first SRAM stack as in run 06, and 40 M5 to M6 arrays
