@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 11,2026-12-20,23c6207 RTL; clean checkout of 23f29b0 to placement and edf74c5 from the tree step,global route,0.28,0,,0,,,,1430 hold buffers (1086 endpoints); 0 antenna violations; scan shift PASS on 5_1_grt (13924 flops; 2 lockup latches)
 10f,2026-12-20,23c6207 RTL with run 11's placement and the 241f87b tree step,cts,,,,,,,,stopped before repair; all 212 axi_clk flops behind the lockup latches (76 in chain 3 and 136 in chain 4); hold endpoints 8829 by location and 3813 by driver with no scan hop between the clocks
 09b,2026-12-20,23c6207 RTL with the run 09 placement and M5 straps at 5.4 um,place,,,,,,,,analyze_power_grid at 86.8 mW with 15 VDD and 8 VSS feed points: 2.47% VDD and 2.64% VSS (2.7 um M5: 1.97% and 2.16%)
+12,2026-12-20,23c6207 RTL; clean checkout of ac1966b (M5 straps at 5.4 um),cts,,,,,,,,in progress at the end of this work; all six SRAMs in their window with 4 delay buffers; all 212 axi_clk flops behind the lockup latches (76 in chain 3 and 136 in chain 4); 3813 hold endpoints by driver; 1255 delay cells; second sizing pass running
