@@ -38,11 +38,11 @@ took 102 minutes and left 23,835 violations, almost all on M2 and M3, and the 1s
 two hours (`runs/11_frozen_rtl.rst`). The likely cause is the new grid's M5 straps at 2.7 um, whose via stacks on
 every cell rail crowd the pins' layers, so ac1966b puts M5 back at 5.4 um (2.47% and 2.64% on the placed database,
 run 09b). Run 12, `make signoff` in a clean checkout of ac1966b, was started with that grid and had not reached
-routing when this README was written (its tree step had placed all six SRAMs in their window and all 212 axi_clk flops behind
-the lockup latches, with 1,255 delay cells of hold repair). No sign-off run has judged the frozen RTL yet, so the verdict of run 06e
-(SIGNOFF FAIL, 24 checks passed) is still the latest. Only 13 of the 212 axi_clk flops sit behind the scan lockup
-latches in run 11, because the stitch looked their names up wrongly (fixed in 241f87b, not yet routed); the other
-crossings of the chains between the clocks rely on hold repair.
+routing when this README was written (its tree step had placed all six SRAMs in their window and all 212 axi_clk
+flops behind the lockup latches, with 1,255 delay cells of hold repair). No sign-off run has judged the frozen RTL
+yet, so the verdict of run 06e (SIGNOFF FAIL, 24 checks passed) is still the latest. Only 13 of the 212 axi_clk
+flops sit behind the scan lockup latches in run 11, because the stitch looked their names up wrongly (fixed in
+241f87b, not yet routed); the other crossings of the chains between the clocks rely on hold repair.
 
 The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are recorded in
 `runs/06_full_pass.rst`, the hold classes in `runs/10_hold_volume.rst` and the power grid in
