@@ -6,10 +6,10 @@ override. For each STAGES this script copies the bench into the build folder, se
 engine, builds it with Verilator and runs the bench's test active_s. That test runs a 2-row tile at every ACTIVE_S
 from 1 to STAGES and measures the cycles from the first accepted input beat to the first offered output beat.
 
-The measured latencies are then held to the table of the specification (doc/spec.rst, section Latency and
-throughput): every cell there must have been measured and be equal, every measured value must be in the table, and
+The measured latencies are then held to the table in the specification, section Latency and
+throughput: every cell there must have been measured and be equal, every measured value must be in the table, and
 the latency at one ACTIVE_S must not depend on STAGES. The bench run must also end in BENCH PASS. The script prints
-the table as reStructuredText for doc/integration.rst and exits 1 on any difference.
+the table as reStructuredText for the integration notes and exits 1 on any difference.
 
     python3 scripts/latency_table.py --build DIR [--stages 2 3 4] [--jobs 3] [--spec doc/spec.rst]
 
@@ -159,7 +159,7 @@ def main():
         if len(values) > 1:
             errors.append(f"ACTIVE_S {active}: the latency depends on STAGES ({sorted(values)})")
 
-    # The table for doc/integration.rst
+    # Print the table for the integration notes
     actives = range(1, max(args.stages) + 1)
     print()
     print(".. list-table::")

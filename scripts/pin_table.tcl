@@ -1,4 +1,4 @@
-# Pin table of doc/integration.rst
+# Pin table of the integration notes
 #
 # Generates the pin table (name, side, layer, position) of the integration notes from a database with placed pins.
 # Run it again whenever the outline or the pins move:

@@ -13,5 +13,5 @@ They are copies, never edited by hand. At release, after `make signoff` (which r
     cp build/views/wse_engine.lef build/views/wse_engine_slow.lib build/views/wse_engine_fast.lib views/
 
 The sign-off check `rebuilt` then holds each committed copy to the one just built (`[[rebuilt]]` in
-`signoff/wse_engine.toml`). The other views (GDS, netlist, SPEF, SDC of both modes) stay in `build/views`, see
-`doc/integration.rst`, section Views.
+`signoff/wse_engine.toml`). The other views (GDS, netlist, SPEF, SDC of both modes) stay in `build/views`, see the
+integration notes, section Views.
