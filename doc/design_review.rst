@@ -2,15 +2,16 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work by readers who had
-only the requirements and the plan. They worked concrete cases through it and
-reported the faults they could show. Every finding below has been fixed in the
-plan, and the specification states the result. The last column gives the
-state of the covering test or run in this repository. ``+test=NAME`` names a
-test of the top-level testbench (one bench run may chain several tests with
-``+``), and ``signoff run`` names the check of the sign-off command. DR-18 to
-DR-23 come from a second reading of the plan, after the first design was
-built.
+Before design work, the implementation plan was checked with nothing but the
+requirements and the plan itself. Concrete cases were worked through it, and
+each finding below is a fault that one of these cases showed. Every finding
+has been fixed in the plan, and the specification states the result. DR-18 to
+DR-23 come from a second reading of the plan, after the first design was built.
+
+The last column gives the state of the covering test or run in this
+repository. ``+test=NAME`` names a test of the top-level testbench (one bench
+run may chain several tests with ``+``), and ``signoff run`` names the check of
+the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,8 @@ built.
      - The project's model overwrites, returns the old word during a write and
        drives unknown data after a cycle without an access.
      - ``tests/sram_model`` (which must fail on an OR model), every bench run
-     - passes, and an OR model fails both ``tests/sram_model`` and the bench (sign-off fault ``sram_or_write``)
+     - passes, and an OR model fails both ``tests/sram_model`` and the bench
+       (sign-off fault ``sram_or_write``)
    * - DR-3
      - With the enable two cycles behind the FIFO count and an input threshold
        of 3, a gap in ``s_axis_tvalid`` before the last two points of a tile
@@ -98,9 +100,10 @@ built.
        write windows.
      - ``scripts/check_clocks``, ``signoff run`` timing (FF hold at the SRAM
        pins)
-     - open until run 11 is routed; at its tree step (placement parasitics) the SRAM clocks land from 18.6 ps ahead
-       to 4.7 ps behind their stage's registers and the core_clk skew is 72.8 ps, with 1,259 delay cells of hold
-       repair there and 1,430 buffers at global route
+     - open until run 11 is routed. At its tree step (placement parasitics)
+       the SRAM clocks land from 18.6 ps ahead to 4.7 ps behind their stage's
+       registers and the core_clk skew is 72.8 ps, with 1,259 delay cells of
+       hold repair there and 1,430 buffers at global route.
    * - DR-9
      - The SRAM is 975 M4 pitches tall, so with an MX and an R0 SRAM abutted
        or 2 µm apart, all 521 signal pins of one of them lie half a pitch off
@@ -109,7 +112,8 @@ built.
      - The two origins differ by 0.024 µm plus whole pitches, which gives a
        gap of 2.040 µm.
      - ``scripts/check_floorplan``, global route without pin-access errors
-     - ``scripts/check_floorplan`` passes (run 02e), and global route completed without overflow (run 04a)
+     - ``scripts/check_floorplan`` passes (run 02e), and global route
+       completed without overflow (run 04a)
    * - DR-10
      - Measured from the first to the last output beat, an 8-row tile scores
        2.496 point updates per cycle and hides a 20-cycle bubble.
@@ -174,8 +178,9 @@ built.
      - Point sources on M9 at the bump grid stated in the specification,
        section Power grid and IR drop.
      - ``signoff run`` ir
-     - failed in run 06 sign-off (VDD 5.31%, VSS 10.11% against 3%); the grid derived in run 09 gives 1.97% and
-       2.16% on the placed database with analyze_power_grid, and sign-off judges it once run 11 is routed
+     - failed in run 06 sign-off (VDD 5.31%, VSS 10.11% against 3%). The
+       grid derived in run 09 gives 1.97% and 2.16% on the placed database
+       with analyze_power_grid, and sign-off judges it once run 11 is routed.
    * - DR-18
      - A queued tile with equal settings joins the running one without a
        drain, so when its input is computed from the running tile's output
@@ -204,8 +209,9 @@ built.
        modes, and the same limit stated for the top level in the integration
        notes.
      - ``signoff run`` timing (both modes)
-     - run 06 sign-off left 35 scan_in paths into axi_clk flops short by up to 28.1 ps; after the ECO (run
-       06e) every path between the clocks meets setup and hold in both modes
+     - run 06 sign-off left 35 scan_in paths into axi_clk flops short by up
+       to 28.1 ps. After the ECO (run 06e) every path between the clocks meets
+       setup and hold in both modes.
    * - DR-21
      - After a core reset the input FIFO takes up to eight beats that belong to
        no command, so the next tile is shifted by eight columns.
@@ -221,15 +227,15 @@ built.
      - Every ready and valid output is also gated with its reset pin, and the
        pin budgets leave room for that gate.
      - ``+test=reset_first_cycle``, ``signoff run`` timing (reset pin to port)
-     - bench passes on 47ff172; the reset-to-port paths meet setup and hold in run 06 sign-off with the
-       budgets of 23c6207
+     - bench passes on 47ff172. The reset-to-port paths meet setup and hold
+       in run 06 sign-off with the budgets of 23c6207.
    * - DR-23
      - The rule that chooses STAGES by the cell count nearest the estimate can
        choose two stages, which cannot reach the throughput goal.
      - minor
      - The specification chooses between three and four stages, since two give
        1.75 updates per cycle against the goal of 2.4375.
-     - the specification, section Design; ``+test=workload``
+     - the specification, section Design, and ``+test=workload``
        (2.4375 at three stages)
      - three stages are built (56,177 cells at three, 41,368 at two, 77,697
        at four after synthesis)

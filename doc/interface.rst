@@ -6,7 +6,8 @@ Wave-stencil cascade engine interface
 AXI4-Lite register port on axi_clk. You write the settings and START over
 AXI4-Lite, stream the points of each tile in, and receive the updated points
 with the halo columns removed. The computation itself is described in the
-specification (Wave-stencil cascade engine, section Number formats and arithmetic).
+specification (Wave-stencil cascade engine, section Number formats and
+arithmetic).
 
 Ports
 =====
@@ -193,10 +194,10 @@ After a core reset the credit is 0, so ``s_axis_tready`` stays low until the
 core has taken a START. For a START that takes effect at axi_clk edge w, the
 core creates the command at core_clk edge w+1, and a beat that is already
 waiting is taken at w+2 if the FIFO has room. A beat that you offer with no
-command held for it is not taken and stays with you. The beats of a queued command can enter the FIFO
-while the running tile is still being fed, and they wait there until their
-tile runs. Hold ``s_axis_tdata`` and ``s_axis_tlast`` stable while
-``s_axis_tvalid`` is high and the beat has not been taken.
+command held for it is not taken and stays with you. The beats of a queued
+command can enter the FIFO while the running tile is still being fed, and they
+wait there until their tile runs. Hold ``s_axis_tdata`` and ``s_axis_tlast``
+stable while ``s_axis_tvalid`` is high and the beat has not been taken.
 
 The engine counts accepted beats modulo 128 from the core reset. A beat whose
 ``s_axis_tlast`` disagrees with that count sets STATUS.TLAST_ERROR and is
@@ -340,8 +341,9 @@ Commands
 START is a write to CTRL with ``wstrb[0]`` = 1 and ``wdata[0]`` = 1. It is
 taken, with OKAY, when all of these hold at its write edge:
 
-* a STATUS read sampled at that edge would return CORE_RESET = 0 and QUEUED = 0,
-* TILE_HEIGHT is not 0,
+* A STATUS read sampled at that edge would return CORE_RESET = 0 and
+  QUEUED = 0.
+* TILE_HEIGHT is not 0.
 * ACTIVE_S lies from 1 to STAGES.
 
 Otherwise it is refused with SLVERR and START_REJECTED is set. A taken START
@@ -434,8 +436,11 @@ CORE_RESET reads 1 in every STATUS read sampled from edge F+5 to edge E+3 and
 QUEUED = 0 and TILES_DONE = 0, and TILES_DONE stays 0 until a tile finishes
 after the reset.
 
-Requests that meet
-==================
+Corner cases
+============
+
+The table collects the outcome of requests that meet and of other corner
+cases.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,8 @@ The block is one flat ASAP7 macro with core_clk at 833 ps (1.2 GHz) and two
 SRAMs (``fakeram7_64x256``, 64 words of 256 bits) in each stage. ``STAGES`` is
 a parameter from 2 to 4 and is 3 by default. The host chooses at run time how
 many stages a tile uses (ACTIVE_S). The ports, the registers and the outcome of
-every request are given in the interface document (Wave-stencil cascade engine interface).
+every request are given in the interface document (Wave-stencil cascade engine
+interface).
 
 The throughput goal of 2.4375 point updates per cycle rules out two stages,
 which reach at most 2 × 112/128 = 1.75 (section Latency and throughput). The
@@ -139,8 +140,8 @@ Both roundings add one half and then floor, so an exact half always rounds
 towards plus infinity (−1.5 becomes −1).
 
 The tests use the eighth-order 2D Laplacian below. With this set the magnitude
-of L never exceeds 426,074, so sat20 only acts with larger coefficients, while
-sat16 acts whenever 2·p0 − pm1 + term leaves the 16-bit range.
+of L never exceeds 426,074, so sat20 acts only with larger coefficients. sat16
+acts whenever 2·p0 − pm1 + term leaves the 16-bit range.
 
 .. list-table::
    :header-rows: 1
@@ -307,19 +308,20 @@ tile, so a gap in ``s_axis_tvalid`` before the last points of a tile never
 stalls the engine for good. ``m_axis_tready`` reaches only the read side of the
 output FIFO.
 
-Every datapath flop has no reset and sits behind a clock gate, about 32 flops
-to a gate, whose enable is one of the copies. Control state (schedules,
+Datapath flops have no reset and sit behind clock gates, about 32 flops to a
+gate, each gate enabled by one of the copies. Control state (schedules,
 positions, valid flags, FIFO pointers, command state) runs on the free-running
 clock with a D-side enable and a synchronous reset, so a reset reaches it
-during a stall and in a stage that is switched off. The copies and each stage's
-coefficient and shift shadow registers carry ``(* keep *)`` because synthesis
-would otherwise merge registers with equal inputs. In the signed-off netlist no
-copy or shadow flop may drive more than 48 sinks (scan input included), and
-the RTL keeps each copy at 40 or fewer to leave room for the scan stitch and
-for repair. Each stage holds three copies of its shifts, one for each third of
-the shifter outputs, and the complement of each copy in a register of its own,
-so the shifter's selects need no inverters. Each copy has its own clock gate,
-which keeps synthesis from merging the copies.
+during a stall and in a stage that is switched off.
+
+The copies and each stage's coefficient and shift shadow registers carry
+``(* keep *)`` because synthesis would otherwise merge registers with equal
+inputs. In the signed-off netlist no copy or shadow flop may drive more than
+48 sinks (scan input included). The RTL keeps each copy at 40 or fewer to leave
+room for the scan stitch and for repair. Each stage holds three copies of its
+shifts, one for each third of the shifter outputs, and the complement of each
+copy in a register of its own, so the shifter's selects need no inverters. Each
+copy has its own clock gate, which keeps synthesis from merging the copies.
 
 Tiles and runs
 ==============
@@ -335,11 +337,11 @@ other without a gap, each one after the first started with JOIN = 1. The
 decision is made in the cycle in which the pipeline takes the last input point
 (row H−1, column 127) of the running tile.
 
-* If a command is queued then, its settings equal the running tile's and it
-  was started with JOIN = 1, it becomes the running tile, and its first point
-  is taken in the next enabled cycle. Every stage receives one credit, which it
-  spends when its centre passes the last point of the tile and continues at
-  row 0.
+* If a command is queued at that point, has settings equal to the running
+  tile's and was started with JOIN = 1, it follows. It becomes the running
+  tile, and its first point is taken in the next enabled cycle. Every stage
+  receives one credit, which it spends when its centre passes the last point
+  of the tile and continues at row 0.
 * Otherwise the engine drains. The pipeline keeps advancing with zero input
   points for 524·A enabled cycles, until the tile's last output point has been
   pushed into the output FIFO. Once the last beat has left ``m_axis`` the
@@ -356,17 +358,18 @@ compare, and it has no effect on a command that starts from idle or after a
 drain. Stages beyond ACTIVE_S keep their datapath clock gates closed and their
 control state held for the whole run.
 
-The input FIFO takes a beat only for a command that the core holds, as the
-interface document describes in section Input stream. ``u_stream_in`` keeps
-the beat credit as the number of rows still owed to the held commands. A command
-adds its height one cycle after ``u_tile`` creates it, from a copy registered on
-core_clk, which keeps the path from the axi_clk settings register out of the
-adder. The last beat of a row takes one row off a cycle later, which keeps
-``s_axis_tvalid`` out of the adder too. In the cycle between, the pending
-command counts as owing a row. Every command brings whole rows, so the beat credit is 128 times this
-count less the input column count, and it is above zero exactly when a row is
-owed. The count needs 17 bits (two commands of 65535 rows). Points in the FIFO
-go to the pipeline only while a tile runs.
+The input FIFO takes a beat only for a command that the core holds
+(Wave-stencil cascade engine interface, section Input stream).
+``u_stream_in`` keeps the beat credit as the number of rows still owed to the
+held commands. The height of a new command is added one cycle after ``u_tile``
+creates it, from a copy registered on core_clk, to keep the path from the
+axi_clk settings register out of the adder. The last beat of a row takes one
+row off a cycle later, which keeps ``s_axis_tvalid`` out of the adder too. In
+the cycle between, the pending command counts as owing a row. Because every
+command brings whole rows, the beat credit is 128 times this count less the
+input column count, and it is above zero exactly when a row is owed. The count
+needs 17 bits (two commands of 65535 rows). Points in the FIFO go to the
+pipeline only while a tile runs.
 
 Resets
 ======
@@ -377,12 +380,14 @@ Each domain has its own synchronous reset, registered once at the port
 ``wse_engine``. The registered reset acts one edge late, so without this gate
 a transfer would complete at the first edge that samples the pin low. The
 input FIFO and the register block take their handshakes from the gated port
-values, so they take nothing at that edge either. This matters because a beat
-with a wrong tlast or a START write taken there would reach the other domain.
-The output FIFO can still pop a beat internally at that edge, and the reset
-clears the effect one edge later before anything leaves the core domain. A
-reset of one domain alone has the effects below. The timing at the pins is in
-the interface document, section Resets.
+values, so they take nothing at that edge either. Otherwise a beat with a wrong
+tlast or a START write taken there would reach the other domain. The output
+FIFO can still pop a beat internally at that edge, and the reset clears the
+effect one edge later before anything leaves the core domain.
+
+A reset of one domain alone has the effects below. The timing at the pins is
+given in the interface document (Wave-stencil cascade engine interface, section
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -505,14 +510,14 @@ that wide, and both edges fall on the row and site grid, because 1.6 × 0.27 µm
 is exactly eight sites of 0.054 µm. The row count is the one whose core area
 comes nearest to the 54% target while the die stays within the outline area
 frozen with the RTL (36,839 µm²). The cell estimate includes about 3,200 hold
-buffers (two on each of the 264 inputs of each SRAM, see Clocks and scan). The
-outline is frozen for ``STAGES`` = 3 (section Design).
+buffers (two on each of the 264 inputs of each SRAM, section Clocks and
+scan). The outline is frozen for ``STAGES`` = 3 (section Design).
 
 For the frozen RTL the synthesized cells (with the scan flops counted at their
 final size) and SRAMs take 19,002 µm², so 546 rows would give a die of
 242.784 × 151.740 µm = 36,840 µm², just above the frozen area. The floorplan
-therefore takes 545 rows: core 238.032 × 147.150 µm at 54.3%, die
-242.352 × 151.470 µm = 36,709 µm².
+therefore takes 545 rows, which give a core of 238.032 × 147.150 µm at 54.3%
+and a die of 242.352 × 151.470 µm = 36,709 µm².
 
 Placement
 ---------
@@ -585,16 +590,18 @@ among the sizes that keep their clock slew within 50 ps at SS. A branch that
 stays early at its weakest size gets up to four delay buffers in front.
 
 The SRAM clock pins are left off the tree during CTS. Each SRAM then gets a
-clock buffer of its own beside its pin, hung on the latest ungated tree net
-near it that sees the clock before the middle of the SRAM's window, which
-reaches from 20 ps ahead of its stage's flops to 5 ps behind them. Only nets within
-60 µm are used, because a far net's long wire would make the SRAM late. Delay
-buffers in front of the SRAM's buffer bring it into the window. An SRAM that
-comes out late loses delay buffers, or, without any, moves to an earlier net. The SRAM hold time of 50 ps (estimate,
-typical-only model, the same at every corner) is then met with about one delay
-cell (``HB*xp67``) on each SRAM input, placed beside the write windows. The
-delay cells are allowed in hold repair only, because they are too weak for any
-other repair.
+clock buffer of its own beside its pin. The buffer is hung on the latest
+ungated tree net near it that sees the clock before the middle of the SRAM's
+window, which reaches from 20 ps ahead of its stage's flops to 5 ps behind
+them. Only nets within 60 µm are used, because a far net's long wire would
+make the SRAM late. Delay buffers in front of the SRAM's buffer bring it into
+the window. An SRAM that comes out late loses delay buffers or, if it has none,
+moves to an earlier net.
+
+The SRAM hold time of 50 ps (estimate, typical-only model, the same at every
+corner) is then met with about one delay cell (``HB*xp67``) on each SRAM
+input, placed beside the write windows. The delay cells are allowed in hold
+repair only, because they are too weak for any other repair.
 
 ``axi_clk`` is derived from core_clk by two outside the block, so its rising
 edges coincide with every other core_clk edge. It enters on the south edge and
@@ -802,9 +809,9 @@ VDD strap wider than 0.5 µm would need 1.5 µm of gap. That keeps VDD at
 and M7 meet in one via stack at every M8 crossing. M5 keeps the pitch of
 5.4 µm. At 2.7 µm it would shorten the cell rails between via stacks, but its
 V2 to V4 stack on every rail every 1.35 µm crowds the layers where the cells'
-pins are reached (run 11 left 23,835 violations on M2 and M3 after its first
-detailed-route pass), so the rail term of the budget is taken at 5.4 µm from
-the IR analysis rather than from the formula.
+pins are reached. With M5 at 2.7 µm, run 11 left 23,835 violations on M2 and
+M3 after its first detailed-route pass. The rail term of the budget is
+therefore taken at 5.4 µm from the IR analysis rather than from the formula.
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +870,7 @@ the IR analysis rather than from the formula.
    * - M8 to M9
      - 306 cuts (VSS), 72 cuts (VDD), cut pitch 0.114 µm
 
-The cut pitches of V6, V7 and V8 are wider than the technology LEF allows,
+The cut pitches of V6, V7 and V8 are wider than the technology LEF's minimum,
 because the DRC deck needs them. The IR analysis of the placed database of
 run 09 gives 1.97% on VDD and 2.16% on VSS with M5 at 2.7 µm and these
 resistances, and 2.12% and 2.36% with 0.4 Ω/sq on M8 and M9. With M5 at
@@ -915,7 +922,7 @@ Resets), and these are the only paths from an input port to an output port.
 The reset budgets leave 283 ps for that path at ``s_axis_tready``, 328 ps at
 ``m_axis_tvalid`` and 311 ps at the AXI4-Lite outputs, because the reset pins
 sit on the south edge and the stream ports on the west and east edges, up to
-240 um away. A reset comes from a register of the top level whose clock is
+240 µm away. A reset comes from a register of the top level whose clock is
 balanced to the block's registers, so it arrives one clock-to-output delay and
 a short wire after the mean clock arrival. No multicycle path is planned, and
 any timing exception must carry a written reason.
