@@ -58,6 +58,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco: $port_buffers input ports buffered"
+
+# Split the clock nets with slow clock pins. ECO_CLOCK_SLEW is read at SS, which gives edges about 5% slower than
+# TT, where the limit of 60 ps applies.
+source $::env(DESIGN_HOME)/flow/eco_clock_slew.tcl
+
+# Repair hold with the delay cells allowed, then setup
 set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -66,8 +72,8 @@ repair_timing -setup -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 
-# Destroy the wires of every signal net whose pins were added, moved or resized
-set touched {}
+# Destroy the wires of every signal net whose pins were added, moved, resized or rewired
+set touched $rewired
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
