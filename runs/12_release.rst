@@ -1,0 +1,71 @@
+=================================
+Run 12: the frozen RTL to sign-off
+=================================
+
+Run 12 routes the frozen RTL (23c6207) with the power grid of run 09b, whose M5 straps are back at 5.4 um. It was
+started as ``make signoff`` in a clean checkout of ac1966b on 8 threads. The session that started it ended during
+the tree step, and ``make resume-signoff`` continued from the placed database (``3_place.odb``) in the same
+checkout. Before the ECO stage the checkout was brought to 5fcd732, which adds the clock-net split of the ECO
+(``flow/eco_clock_slew.tcl``). The commits between ac1966b and 5fcd732 change no input of synthesis, floorplan,
+placement, tree, global or detailed route.
+
+Tree step
+=========
+
+The tree step gives the same SRAM figures as run 11's::
+
+   cts_post: g_stage[0].u_stage.u_sram_even.u_macro/clk at 330.5 ps, -8.4 ps from its stage's registers
+   cts_post: g_stage[0].u_stage.u_sram_odd.u_macro/clk at 320.4 ps, -18.6 ps from its stage's registers
+   cts_post: g_stage[1].u_stage.u_sram_even.u_macro/clk at 329.1 ps, +3.1 ps from its stage's registers
+   cts_post: g_stage[1].u_stage.u_sram_odd.u_macro/clk at 330.4 ps, +4.5 ps from its stage's registers
+   cts_post: g_stage[2].u_stage.u_sram_even.u_macro/clk at 320.4 ps, +0.8 ps from its stage's registers
+   cts_post: g_stage[2].u_stage.u_sram_odd.u_macro/clk at 324.3 ps, +4.7 ps from its stage's registers
+   cts_post: 4 SRAM clock delay buffers, 0 SRAMs outside the window
+
+The stitch by clock driver put all 212 axi_clk flops behind the lockup latches (76 in chain 3 and 136 in chain 4,
+two latches), and no scan hop between the clocks is left among the hold endpoints:
+
+.. list-table:: Hold endpoints below the 10 ps margin, both corners (``reports/hold_classes_driver_order.txt``)
+   :header-rows: 1
+
+   * - class
+     - below 10 ps
+     - negative
+   * - scan hop, between drivers
+     - 327
+     - 45
+   * - scan hop, between core_clk and axi_clk
+     - 0
+     - 0
+   * - scan hop, from a port
+     - 3
+     - 3
+   * - SRAM inputs
+     - 1,478
+     - 1,444
+   * - ports
+     - 426
+     - 416
+   * - functional, flop to flop
+     - 1,579
+     - 566
+   * - all
+     - 3,813
+     -
+
+Hold repair inserted 1,255 delay cells, and the second sizing pass left core_clk sinks from 302.2 to 374.9 ps
+(placement parasitics).
+
+A probe of the tree database with placement parasitics read the register clock pins up to 57.4 ps at TT and
+60.4 ps at SS, on ten leaf nets whose few sinks lie up to 50 um apart. The edge there comes from the wire (the
+drivers' own output slew is 14 to 34 ps), so a larger driver does not help. 5fcd732 therefore splits such nets in
+the ECO: the far half of the sinks moves to a clone of the driver, fed from the same net and placed at their
+centre. On the tree database that trial cloned ten drivers and brought the worst register clock pin at SS from
+60.4 to 51.7 ps.
+
+Global route
+============
+
+Pin access and global routing took 39 minutes in all, with no overflow (M2 and M3 at 32% usage). Repair added 1,145
+hold buffers for 1,229 endpoints (run 11: 1,430) and ended at setup +0.26 ps with TNS 0, the worst hold path at
++12.0 ps, and no antenna violation.
