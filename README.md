@@ -37,9 +37,10 @@ both rails and the match with the frozen RTL, each of which was open after run 0
 took 102 minutes and left 23,835 violations, almost all on M2 and M3, and the 1st iteration would have taken about
 two hours (`runs/11_frozen_rtl.rst`). The likely cause is the new grid's M5 straps at 2.7 um, whose via stacks on
 every cell rail crowd the pins' layers, so ac1966b puts M5 back at 5.4 um (2.47% and 2.64% on the placed database,
-run 09b). Run 12, `make signoff` in a clean checkout of ac1966b, was started with that grid and had not reached
-routing when this README was written (its tree step had placed all six SRAMs in their window and all 212 axi_clk
-flops behind the lockup latches, with 1,255 delay cells of hold repair). No sign-off run has judged the frozen RTL
+run 09b). Run 12, `make signoff` in a clean checkout of ac1966b with that grid, was in detailed routing when this README
+was written (`runs/12_release.rst`): its tree step placed all six SRAMs in their window and all 212 axi_clk flops
+behind the lockup latches, with 1,255 delay cells of hold repair, and its global route has no overflow, setup
++0.26 ps and 1,145 hold buffers. No sign-off run has judged the frozen RTL
 yet, so the verdict of run 06e (SIGNOFF FAIL, 24 checks passed) is still the latest. Only 13 of the 212 axi_clk
 flops sit behind the scan lockup latches in run 11, because the stitch looked their names up wrongly (fixed in
 241f87b, not yet routed); the other crossings of the chains between the clocks rely on hold repair.
@@ -63,7 +64,7 @@ The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are
 | global route overflow, setup, hold | 0, >= 0, >= 0 | 0, +0.28 ps, met with 10 ps margin | run 11 global route, edf74c5 |
 | static IR drop VDD, VSS (placed, analyze_power_grid) | 3% | 2.47%, 2.64% with M5 at 5.4 um (1.97%, 2.16% at 2.7 um) | runs 09b and 09, ac1966b and 12da2b8 |
 | detailed route | 0 violations | run 11 stopped in its 1st iteration, 23,835 violations after the 0th | run 11, edf74c5 |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,405 s, passed (run 12 beside it); 1,519 s at 36509f4 | 790fee9 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,280 s, passed (run 12's detailed route beside it) | 5fcd732 |
 
 ## Tools
 
