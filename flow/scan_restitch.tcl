@@ -30,7 +30,9 @@ set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 puts "scan_restitch: $count scan flops, [dict size $axi_flops] on axi_clk, in $chains chains"
 
-# Order the flops of one clock: drivers by falling mean arrival, each driver's flops by nearest neighbour
+# Order the flops of one clock: drivers by falling mean arrival, each driver's flops by nearest neighbour. With
+# SCAN_ARRIVAL_BIN above 0, the next driver is the nearest of those within that many ps of the latest one left, which
+# shortens the hops between drivers at the cost of up to that much skew against a hop.
 proc order_by_driver {flops start} {
   set groups {}
   foreach flop $flops {
@@ -46,8 +48,30 @@ proc order_by_driver {flops start} {
   }
   set order {}
   lassign $start x y
-  foreach group [lsort -real -decreasing -index 0 $ranked] {
-    set members [lindex $group 1]
+  set bin [expr {[info exists ::env(SCAN_ARRIVAL_BIN)] ? $::env(SCAN_ARRIVAL_BIN) : 0.0}]
+  set pending [lsort -real -decreasing -index 0 $ranked]
+  while {[llength $pending] > 0} {
+    set pick 0
+    if {$bin > 0.0} {
+      set latest [lindex $pending 0 0]
+      set best_distance 1e18
+      set index 0
+      foreach group $pending {
+        if {[lindex $group 0] < $latest - $bin} {
+          break
+        }
+        foreach flop [lindex $group 1] {
+          set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+          if {$distance < $best_distance} {
+            set pick $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+    }
+    set members [lindex $pending $pick 1]
+    set pending [lreplace $pending $pick $pick]
     while {[llength $members] > 0} {
       set best 0
       set best_distance 1e18
