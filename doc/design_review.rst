@@ -100,10 +100,11 @@ the sign-off command.
        write windows.
      - ``scripts/check_clocks``, ``signoff run`` timing (FF hold at the SRAM
        pins)
-     - open until run 11 is routed. At its tree step (placement parasitics)
+     - open until the frozen RTL is routed (runs 11 and 12 stopped in
+       detailed routing). At the tree step of both (placement parasitics)
        the SRAM clocks land from 18.6 ps ahead to 4.7 ps behind their stage's
-       registers and the core_clk skew is 72.8 ps, with 1,259 delay cells of
-       hold repair there and 1,430 buffers at global route.
+       registers and the core_clk skew is 72.8 ps. Run 12 then needed 1,255
+       delay cells of hold repair there and 1,145 buffers at global route.
    * - DR-9
      - The SRAM is 975 M4 pitches tall, so with an MX and an R0 SRAM abutted
        or 2 µm apart, all 521 signal pins of one of them lie half a pitch off
@@ -179,8 +180,9 @@ the sign-off command.
        section Power grid and IR drop.
      - ``signoff run`` ir
      - failed in run 06 sign-off (VDD 5.31%, VSS 10.11% against 3%). The
-       grid derived in run 09 gives 1.97% and 2.16% on the placed database
-       with analyze_power_grid, and sign-off judges it once run 11 is routed.
+       grid derived in run 09, with M5 at 5.4 um (run 09b), gives 2.47% and
+       2.64% on the placed database with analyze_power_grid. Sign-off judges
+       it once the frozen RTL is routed.
    * - DR-18
      - A queued tile with equal settings joins the running one without a
        drain, so when its input is computed from the running tile's output

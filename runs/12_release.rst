@@ -69,3 +69,20 @@ Global route
 Pin access and global routing took 39 minutes in all, with no overflow (M2 and M3 at 32% usage). Repair added 1,145
 hold buffers for 1,229 endpoints (run 11: 1,430) and ended at setup +0.26 ps with TNS 0, the worst hold path at
 +12.0 ps, and no antenna violation.
+
+Detailed route
+==============
+
+Pin access took 12 minutes. The 0th iteration took 74 minutes on 8 threads and 25 GB and left 21,243 violations,
+barely fewer than run 11's 23,835 with M5 at 2.7 um, so the M5 straps were not the main cause::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    209      0    197      0     40      0     10      0
+   EOL                  0      0    892      0    175      0    153      0     14      0     10      0      0
+   Metal Spacing       36      0    491      0   1331      0    170      0    229      0    116      0      2
+   Recheck             30      0   4100      0   2690      0    561      0    127      0     63      0      4
+   Short                0      1   2018     97    687     11    143     35    157     14    134      2      1
+   eolKeepOut           0      0   4851      0    652      0    700      0     60      0     30      0      0
+
+Run 06 had 13,282 after its 0th iteration and converged in about 80 minutes in all. The 1st iteration of run 12
+reached 30% after 46 minutes with 14,941 violations left.
