@@ -1,0 +1,55 @@
+==============================================
+Run 13: scan order with an arrival window
+==============================================
+
+Runs 11 and 12 routed slowly: the 0th detailed-route iteration took 102 and 74 minutes and left 23,835 and 21,243
+violations, against 13,282 in run 06, and run 12 routed 438,478 um in that iteration against run 06's 372,262 um in
+all. The largest change between run 06 and run 12 in the wiring is the scan stitch after the tree (run 10). It takes
+the clock drivers of a strip in falling order of arrival, so consecutive drivers can lie anywhere in the 147 um tall
+strip, and the nets into SI grow accordingly (HPWL of every net with an SI sink, measured with a short odb script)::
+
+   run 12, placed (stitched by location)          85,936 um   829 nets over 20 um   all nets 305,273 um
+   run 12, tree step before repair (by driver)   140,456 um  1,771 nets over 20 um  all nets 385,591 um
+
+``SCAN_ARRIVAL_BIN`` (``flow/scan_restitch.tcl``) lets the stitch take the nearest driver among those within a
+window of the latest one left, rather than the latest itself. A hop between drivers then captures up to that much
+later than it launches.
+
+Tree step, stopped before repair
+================================
+
+Each trial ran the tree step of run 12 on its placed database, on 4 threads, with ``CTS_STOP_BEFORE_REPAIR=1``.
+The trial at 0 ps repeats run 12 exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SCAN_ARRIVAL_BIN
+     - HPWL into SI
+     - all nets
+     - hold endpoints below 10 ps
+     - scan hops between drivers below 10 ps (negative)
+   * - 0 (run 12)
+     - 140,456 um
+     - 385,591 um
+     - 3,813
+     - 327 (45)
+   * - 10 ps
+     - 80,275 um
+     - 325,285 um
+     - 4,712
+     - 1,016 (249)
+   * - 25 ps
+     - 77,844 um
+     - 323,021 um
+     - 4,730
+     - 1,045 (307)
+
+A window of 10 ps takes 60,000 um (16%) off the whole design's HPWL and brings the nets into SI below their length
+after the stitch by location, for about 900 more endpoints under the margin. A wider window gains little more.
+
+Tree step and global route at 10 ps
+===================================
+
+The trial ``bin10f`` ran the whole tree step and global route with ``SCAN_ARRIVAL_BIN=10``. Hold repair in the tree
+step inserted 1,665 delay cells (run 12: 1,255).

@@ -6,44 +6,42 @@ through three chained stages. Each stage keeps eight rows in a pair of 64x256 SR
 stencil and computes p(n+1) = 2p(n) - p(n-1) + k·L(p(n)) in fixed point, so one pass advances the wavefield by up
 to three time steps at constant memory bandwidth. Settings and tile commands arrive over AXI4-Lite.
 
-![placed wse_engine](runs/placed.png)
+![wse_engine after its clock tree](runs/12_cts.png)
 
-The picture is the placed design of run 02e (three stage columns, west to east, each with its SRAM stack at the
-north edge), on the outline before the 1.6:1 change.
+The picture is run 12 after its clock-tree step, on the 1.6:1 outline: three stage columns, west to east, each with
+its pair of SRAMs at the north edge and their pins on the west side. No routed picture of the frozen RTL exists
+yet (`make picture-routed` draws one from a routed database).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 23c6207: from there on, an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The die is 242.352 x 151.470 um (1.6000:1,
-36,709 um2 against the frozen 36,839 um2), core 238.032 x 147.150 um at 54.3%.
-
-Run 11 is the first route of the frozen RTL. It is a `make signoff` in a clean checkout of 23f29b0, which stopped
-in its tree step (FLW-0721) and was continued with `make resume-signoff` from the clock-tree stage at edf74c5. The
-commits between the two change only the tree step (`flow/cts_post.tcl`), the Makefile, the specification and
-records, so synthesis, floorplan and placement are those of 23f29b0. The figures below name the run and stage
-they come from.
+The block is **not signed off**, and release 1.0 has not been made. The RTL is frozen at commit 23c6207: from there
+on, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The die is
+242.352 x 151.470 um (1.6000:1, 36,709 um2 against the frozen 36,839 um2), core 238.032 x 147.150 um at 54.3%.
 
 Closed since run 06: the outline at 1.6:1 within the frozen area, and the latency table at STAGES 2, 3 and 4. Done,
-but judged at the tree step, global route or placement only, since no routed database of the frozen RTL exists yet:
-the hold repair volume (the hold endpoints by class, the scan chains stitched again by clock driver after the tree,
-and hold repair with delay cells: 1,259 cells in the tree step and 1,430 buffers at global route in run 11, against
-13,407 in run 06); the buffered subtree under every clock gate; the SRAM clocks within their window at the tree
-step; the power grid derived from the current (2.47% and 2.64% on the placed database with M5 at 5.4 um, run 09b);
-the hand-off views and their checks (tried on placed databases only).
+but judged only at the tree step, at global route or on the placed database, since no routed database of the frozen
+RTL exists yet:
+
+- hold repair volume: the hold endpoints counted by class, the scan chains stitched again by clock driver after the
+  tree with all 212 axi_clk flops behind lockup latches, and hold repair with delay cells (run 12: 1,255 cells in
+  the tree step and 1,145 buffers at global route, against 13,407 in run 06);
+- a buffered subtree under every clock gate, and the SRAM clocks within their window (-18.6 to +4.7 ps);
+- the power grid derived from the current (2.47% and 2.64% on the placed database, run 09b);
+- the hand-off views and their checks (tried on placed databases only);
+- a clock-net split in the ECO for clock pins with slow edges (5fcd732), tried on the tree database of run 12 only.
 
 Open: a routed database of the frozen RTL and its sign-off run, and with them the clock-pin slew, the IR drop of
 both rails and the match with the frozen RTL, each of which was open after run 06; the record of figures
-(`signoff/pending`); the committed views and the release. Run 11 was stopped in detailed routing: its 0th iteration
-took 102 minutes and left 23,835 violations, almost all on M2 and M3, and the 1st iteration would have taken about
-two hours (`runs/11_frozen_rtl.rst`). The likely cause is the new grid's M5 straps at 2.7 um, whose via stacks on
-every cell rail crowd the pins' layers, so ac1966b puts M5 back at 5.4 um (2.47% and 2.64% on the placed database,
-run 09b). Run 12, `make signoff` in a clean checkout of ac1966b with that grid, was in detailed routing when this README
-was written (`runs/12_release.rst`): its tree step placed all six SRAMs in their window and all 212 axi_clk flops
-behind the lockup latches, with 1,255 delay cells of hold repair, and its global route has no overflow, setup
-+0.26 ps and 1,145 hold buffers. No sign-off run has judged the frozen RTL
-yet, so the verdict of run 06e (SIGNOFF FAIL, 24 checks passed) is still the latest. Only 13 of the 212 axi_clk
-flops sit behind the scan lockup latches in run 11, because the stitch looked their names up wrongly (fixed in
-241f87b, not yet routed); the other crossings of the chains between the clocks rely on hold repair.
+(`signoff/pending`); the committed views and the release. No sign-off run has judged the frozen RTL, so the verdict
+of run 06e (SIGNOFF FAIL, 24 checks passed) on RTL 47ff172 is still the latest.
+
+Run 12 (`runs/12_release.rst`) is `make signoff` in a clean checkout of ac1966b, continued with
+`make resume-signoff`. It has no overflow and setup +0.26 ps at global route, but its detailed route is slow: the
+0th iteration took 74 minutes and left 21,243 violations, and the 1st was at 70% with 10,734 after 84 minutes when
+this README was written. Run 11 (M5 straps at 2.7 um) routed no faster, so the grid is not the main cause. The scan
+stitch after the tree adds about 55,000 um to the nets into SI, and a window of 10 ps on the clock arrival when
+choosing the next driver (`SCAN_ARRIVAL_BIN`, off by default) takes 60,000 um off the design's HPWL at the tree
+step for about 400 more delay cells (run 13, `runs/13_scan_order.rst`). It has not been routed.
 
 The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are recorded in
 `runs/06_full_pass.rst`, the hold classes in `runs/10_hold_volume.rst` and the power grid in
@@ -58,12 +56,12 @@ The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are
 | mutants caught | >= 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only mutants`, 769dcb5 |
 | cells (STAGES = 3) | about 51,000, at most 102,000 | 55,471 after placement resizing | run 11, 23f29b0 |
 | starting utilisation, outline | 54%, 1.6:1 die, <= 36,839 um2 | 54.3%, 1.6000, 36,709 um2 | run 11, 23f29b0, `make check-floorplan` |
-| hold cells inserted | about 3,200 (two per SRAM input) | 1,259 delay cells (tree step) and 1,430 buffers (global route) | run 11, edf74c5 |
-| SRAM clock against its stage's registers | -20 to +5 ps | -18.6 to +4.7 ps (placement parasitics) | run 11 tree step, edf74c5 |
-| core_clk sinks after sizing | skew <= 80 ps | 302.2 to 374.9 ps (placement parasitics) | run 11 tree step, edf74c5 |
-| global route overflow, setup, hold | 0, >= 0, >= 0 | 0, +0.28 ps, met with 10 ps margin | run 11 global route, edf74c5 |
+| hold cells inserted | about 3,200 (two per SRAM input) | 1,255 delay cells (tree step) and 1,145 buffers (global route) | run 12, ac1966b |
+| SRAM clock against its stage's registers | -20 to +5 ps | -18.6 to +4.7 ps (placement parasitics) | run 12 tree step, ac1966b |
+| core_clk sinks after sizing | skew <= 80 ps | 302.2 to 374.9 ps (placement parasitics) | run 12 tree step, ac1966b |
+| global route overflow, setup, hold | 0, >= 0, >= 0 | 0, +0.26 ps, worst hold path +12.0 ps | run 12 global route, ac1966b |
 | static IR drop VDD, VSS (placed, analyze_power_grid) | 3% | 2.47%, 2.64% with M5 at 5.4 um (1.97%, 2.16% at 2.7 um) | runs 09b and 09, ac1966b and 12da2b8 |
-| detailed route | 0 violations | run 11 stopped in its 1st iteration, 23,835 violations after the 0th | run 11, edf74c5 |
+| detailed route | 0 violations | 21,243 after the 0th iteration, 10,734 at 70% of the 1st (in progress) | run 12, ac1966b |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,280 s, passed (run 12's detailed route beside it) | 5fcd732 |
 
 ## Tools
