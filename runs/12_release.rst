@@ -85,4 +85,14 @@ barely fewer than run 11's 23,835 with M5 at 2.7 um, so the M5 straps were not t
    eolKeepOut           0      0   4851      0    652      0    700      0     60      0     30      0      0
 
 Run 06 had 13,282 after its 0th iteration and converged in about 80 minutes in all. The 1st iteration of run 12
-reached 30% after 46 minutes with 14,941 violations left.
+took 120 minutes and left 2,546 violations, most of them on M2 and M3 again::
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0     48      0     25      0     18      0      1
+   EOL                  0    129     33      0     16      0      2      0      0      0
+   Metal Spacing       14     46    451      0     26      0     31      0     26      0
+   Recheck             14    359    274      0     33      0      0      0      0      0
+   Short                0     35     82      0     24      0      1      0      0      0
+   eolKeepOut           0    648    120      0     83      0      6      0      0      0
+   [INFO DRT-0267] cpu time = 15:32:01, elapsed time = 02:00:12, memory = 25442.20 (MB), peak = 27533.67 (MB)

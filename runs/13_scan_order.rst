@@ -51,5 +51,24 @@ after the stitch by location, for about 900 more endpoints under the margin. A w
 Tree step and global route at 10 ps
 ===================================
 
-The trial ``bin10f`` ran the whole tree step and global route with ``SCAN_ARRIVAL_BIN=10``. Hold repair in the tree
-step inserted 1,665 delay cells (run 12: 1,255).
+The trial ``bin10f`` ran the whole tree step and global route of run 12 with ``SCAN_ARRIVAL_BIN=10``, on 4 threads.
+The SRAM clocks, the axi_clk flops behind the lockup latches and the sizing passes came out as in run 12.
+
+.. list-table:: End of the tree step (placement parasitics, ``flow/cts_post.tcl``)
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - bin10f
+   * - delay cells of hold repair
+     - 1,255
+     - 1,665
+   * - worst setup slack, TNS
+     - -11.2 ps, -20.3 ps
+     - -17.8 ps, -17.8 ps
+   * - worst hold slack
+     - -3.5 ps
+     - -3.9 ps
+   * - core_clk sinks after the second sizing pass
+     - 302.2 to 374.9 ps
+     - 302.2 to 374.9 ps

@@ -37,8 +37,8 @@ of run 06e (SIGNOFF FAIL, 24 checks passed) on RTL 47ff172 is still the latest.
 
 Run 12 (`runs/12_release.rst`) is `make signoff` in a clean checkout of ac1966b, continued with
 `make resume-signoff`. It has no overflow and setup +0.26 ps at global route, but its detailed route is slow: the
-0th iteration took 74 minutes and left 21,243 violations, and the 1st was at 70% with 10,734 after 84 minutes when
-this README was written. Run 11 (M5 straps at 2.7 um) routed no faster, so the grid is not the main cause. The scan
+0th iteration took 74 minutes and left 21,243 violations, the 1st took 120 minutes and left 2,546, and the 2nd
+had started when this README was written. Run 11 (M5 straps at 2.7 um) routed no faster, so the grid is not the main cause. The scan
 stitch after the tree adds about 55,000 um to the nets into SI, and a window of 10 ps on the clock arrival when
 choosing the next driver (`SCAN_ARRIVAL_BIN`, off by default) takes 60,000 um off the design's HPWL at the tree
 step for about 400 more delay cells (run 13, `runs/13_scan_order.rst`). It has not been routed.
@@ -61,7 +61,7 @@ The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are
 | core_clk sinks after sizing | skew <= 80 ps | 302.2 to 374.9 ps (placement parasitics) | run 12 tree step, ac1966b |
 | global route overflow, setup, hold | 0, >= 0, >= 0 | 0, +0.26 ps, worst hold path +12.0 ps | run 12 global route, ac1966b |
 | static IR drop VDD, VSS (placed, analyze_power_grid) | 3% | 2.47%, 2.64% with M5 at 5.4 um (1.97%, 2.16% at 2.7 um) | runs 09b and 09, ac1966b and 12da2b8 |
-| detailed route | 0 violations | 21,243 after the 0th iteration, 10,734 at 70% of the 1st (in progress) | run 12, ac1966b |
+| detailed route | 0 violations | 21,243 after the 0th iteration, 2,546 after the 1st (in progress) | run 12, ac1966b |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,280 s, passed (run 12's detailed route beside it) | 5fcd732 |
 
 ## Tools
