@@ -67,6 +67,10 @@ export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(DESIGN_HOME)/flow/flow.sdc
 
+# The scan restitch takes the nearest clock driver within 10 ps of the latest one left, which keeps the chains short
+# for a few hundred more delay cells (runs/13_scan_order.rst).
+export SCAN_ARRIVAL_BIN ?= 10
+
 # Routing
 # The floorplan stores the routing layers in the database, so global route applies them again.
 export FASTROUTE_TCL = $(DESIGN_HOME)/flow/fastroute.tcl

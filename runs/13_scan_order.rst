@@ -72,3 +72,36 @@ The SRAM clocks, the axi_clk flops behind the lockup latches and the sizing pass
    * - core_clk sinks after the second sizing pass
      - 302.2 to 374.9 ps
      - 302.2 to 374.9 ps
+
+.. list-table:: Global route (``5_global_route.rpt``, ``5_1_grt.log``)
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - bin10f
+   * - wirelength
+     - 541,317 um
+     - 480,989 um
+   * - usage of M2, M3, M5
+     - 31.9%, 31.7%, 10.4%
+     - 31.1%, 26.6%, 5.2%
+   * - overflow
+     - 0
+     - 0
+   * - hold buffers added (endpoints)
+     - 1,145 (1,229)
+     - 682 (655)
+   * - hold cells of tree step and global route together
+     - 2,400
+     - 2,347
+   * - worst setup slack, TNS
+     - +0.26 ps, 0
+     - +0.49 ps, 0
+   * - antenna violations
+     - 0
+     - 0
+
+With the window, global routing is 11% shorter, M3 and M5 carry less, and the hold cells of both steps together
+stay as many as before, since the shorter hops need fewer buffers at global route. ``flow/config.mk`` sets
+``SCAN_ARRIVAL_BIN`` to 10 ps from 4c0ffee on. The trial's detailed route (same global-route database, 7 threads)
+was started beside run 12 to see whether the shorter wiring routes faster.
