@@ -650,7 +650,10 @@ driver (clock gate or leaf buffer) together, in nearest-neighbour order, and
 takes the drivers in falling order of their mean clock arrival. A hop between
 drivers therefore launches late and captures early, so only the hops inside
 one driver's group and the few between groups of equal arrival need hold
-delay. The axi_clk flops of a strip come last in its chain, behind a lockup
+delay. Strict order sends the chain back and forth across its strip, so the
+next driver is the nearest of those within 10 ps of the latest one left. A hop
+may then capture up to 10 ps later than it launches, which the hold repair
+covers with a few hundred delay cells. The axi_clk flops of a strip come last in its chain, behind a lockup
 latch (``DLLx1``, open while its clock is low) clocked from the driver of the
 last core_clk flop. The latch holds that bit until the falling edge, so the
 axi_clk flop captures it safely whatever the skew between the two trees.
