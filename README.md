@@ -35,15 +35,16 @@ both rails and the match with the frozen RTL, each of which was open after run 0
 (`signoff/pending`); the committed views and the release. No sign-off run has judged the frozen RTL, so the verdict
 of run 06e (SIGNOFF FAIL, 24 checks passed) on RTL 47ff172 is still the latest.
 
-Run 12 (`runs/12_release.rst`) is `make signoff` in a clean checkout of ac1966b, continued with
-`make resume-signoff`. It has no overflow and setup +0.26 ps at global route, but its detailed route is slow: the
-0th iteration took 74 minutes and left 21,243 violations, the 1st took 120 minutes and left 2,546, and the 2nd
-had started when this README was written. Run 11 (M5 straps at 2.7 um) routed no faster, so the grid is not the main cause. The scan
-stitch after the tree adds about 55,000 um to the nets into SI. A window of 10 ps on the clock arrival when
-choosing the next driver (`SCAN_ARRIVAL_BIN`) takes 60,000 um off the design's HPWL at the tree step, and on run
-12's placement it gave 11% less global-route wire (480,989 against 541,317 um), setup +0.49 ps and as many hold
-cells in all (run 13, `runs/13_scan_order.rst`). The flow uses it from 51c45bb on, so run 12 is not the flow of
-the current commit from its tree step on. Run 13's detailed route was started beside run 12 and has no result yet.
+Run 12 (`runs/12_release.rst`) is `make signoff` in a clean checkout of ac1966b, continued with `make
+resume-signoff`. It has no overflow and setup +0.26 ps at global route, but its detailed route is slow: the 0th
+iteration took 74 minutes and left 21,243 violations, the 1st took 120 minutes and left 2,546, and the 2nd had
+started when this README was written. Run 11 (M5 straps at 2.7 um) routed no faster, so the grid is not the main
+cause. The scan stitch after the tree adds about 55,000 um to the nets into SI. A window of 10 ps on the clock
+arrival when choosing the next driver (`SCAN_ARRIVAL_BIN`) takes 60,000 um off the design's HPWL at the tree step,
+and on run 12's placement it gave 11% less global-route wire (480,989 against 541,317 um), setup +0.49 ps and as
+many hold cells in all (run 13, `runs/13_scan_order.rst`). The flow uses it from 51c45bb on, so run 12 is not the
+flow of the current commit from its tree step on. Run 13's detailed route was started beside run 12 and has no
+result yet.
 
 The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are recorded in
 `runs/06_full_pass.rst`, the hold classes in `runs/10_hold_volume.rst` and the power grid in
