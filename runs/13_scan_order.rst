@@ -105,5 +105,7 @@ With the window, global routing is 11% shorter, M3 and M5 carry less, and the ho
 stay as many as before, since the shorter hops need fewer buffers at global route. ``flow/config.mk`` sets
 ``SCAN_ARRIVAL_BIN`` to 10 ps from 51c45bb on. The trial's detailed route (same global-route database, 7 threads)
 was started beside run 12 to see whether the shorter wiring routes faster. Its 0th iteration reached 30% after
-13 minutes with 4,141 violations, against 11.6 minutes and 4,657 for run 12 on 8 threads, so the pace is about the
-same so far. It had not ended when this record was written.
+13 minutes with 4,141 violations and 50% after 29 minutes, against 11.6 and 22.4 minutes (4,657 violations at 30%)
+for run 12 on 8 threads. The shorter scan wiring therefore does not make detailed routing noticeably faster, and
+the cause of the slow route is still open. The window stays in the flow for its shorter wire and its setup margin.
+The trial had not ended when this record was written.

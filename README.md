@@ -43,8 +43,8 @@ cause. The scan stitch after the tree adds about 55,000 um to the nets into SI. 
 arrival when choosing the next driver (`SCAN_ARRIVAL_BIN`) takes 60,000 um off the design's HPWL at the tree step,
 and on run 12's placement it gave 11% less global-route wire (480,989 against 541,317 um), setup +0.49 ps and as
 many hold cells in all (run 13, `runs/13_scan_order.rst`). The flow uses it from 51c45bb on, so run 12 is not the
-flow of the current commit from its tree step on. Run 13's detailed route was started beside run 12 and has no
-result yet.
+flow of the current commit from its tree step on. Run 13's detailed route, started beside run 12, was no faster in
+the first half of its 0th iteration, so the cause of the slow route is still open.
 
 The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are recorded in
 `runs/06_full_pass.rst`, the hold classes in `runs/10_hold_volume.rst` and the power grid in
