@@ -96,3 +96,20 @@ took 120 minutes and left 2,546 violations, most of them on M2 and M3 again::
    Short                0     35     82      0     24      0      1      0      0      0
    eolKeepOut           0    648    120      0     83      0      6      0      0      0
    [INFO DRT-0267] cpu time = 15:32:01, elapsed time = 02:00:12, memory = 25442.20 (MB), peak = 27533.67 (MB)
+
+The 2nd iteration was at 70% with 1,785 violations after 54 minutes when the kernel killed the router for want of
+memory (01:50)::
+
+   Out of memory: Killed process 30088 (openroad.bin) total-vm:28313864kB, anon-rss:27708396kB
+   Command terminated by signal 9
+   Elapsed time: 4:27:17[h:]min:sec. CPU time: user 121978.74 sys 840.23 (765%). Peak memory: 28194476KB.
+
+The detailed route of run 13's trial ran beside it from 01:07 and held about 21 GB, and the two together exceeded
+the machine's 47 GB. One detailed route of this design needs up to 28 GB, so only one can run at a time here. Run
+12 has no routed database: its saved stages end at ``5_1_grt.odb``, and nothing after global route was judged.
+
+Not done
+========
+
+Detailed route, final report, ECO, views and the sign-off run of run 12. The clock-net split of the ECO has been
+tried on the tree database only.

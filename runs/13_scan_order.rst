@@ -108,4 +108,6 @@ was started beside run 12 to see whether the shorter wiring routes faster. Its 0
 13 minutes with 4,141 violations and 50% after 29 minutes, against 11.6 and 22.4 minutes (4,657 violations at 30%)
 for run 12 on 8 threads. The shorter scan wiring therefore does not make detailed routing noticeably faster, and
 the cause of the slow route is still open. The window stays in the flow for its shorter wire and its setup margin.
-The trial had not ended when this record was written.
+At 01:50 the kernel stopped run 12's router for want of memory while this trial's router ran beside it, and the
+trial was then stopped by hand at 60% of its 0th iteration (37.8 minutes, 7,737 violations; run 12 had 8,463 at
+60% after 29.7 minutes). Two detailed routes of this design do not fit in the machine's 47 GB together.

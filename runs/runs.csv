@@ -23,6 +23,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 09b,2026-12-20,23c6207 RTL with the run 09 placement and M5 straps at 5.4 um,place,,,,,,,,analyze_power_grid at 86.8 mW with 15 VDD and 8 VSS feed points: 2.47% VDD and 2.64% VSS (2.7 um M5: 1.97% and 2.16%)
 12,2026-12-20,23c6207 RTL; clean checkout of ac1966b (M5 straps at 5.4 um),cts,-11.2,-20.3,-3.5,,,,,all six SRAMs in their window with 4 delay buffers; all 212 axi_clk flops behind the lockup latches (76 in chain 3 and 136 in chain 4); 3813 hold endpoints by driver; 1255 delay cells; core_clk 302.2 to 374.9 ps (placement parasitics)
 12,2026-12-20,23c6207 RTL; clean checkout of ac1966b (M5 straps at 5.4 um),global route,0.26,0,12.0,0,,,,1145 hold buffers (1229 endpoints); 541317 um; 0 antenna violations
-12,2026-12-21,23c6207 RTL; clean checkout of ac1966b (M5 straps at 5.4 um),detailed route,,,,,2546,,,21243 violations after the 0th iteration (74 min) and 2546 after the 1st (120 min); 2nd iteration running
+12,2026-12-21,23c6207 RTL; clean checkout of ac1966b (M5 straps at 5.4 um),detailed route,,,,,2546,,,21243 violations after the 0th iteration (74 min) and 2546 after the 1st (120 min); killed out of memory at 70% of the 2nd (1785) with run 13's router beside it
 13,2026-12-21,23c6207 RTL with run 12 placement and SCAN_ARRIVAL_BIN 10 (trial bin10f),cts,-17.8,-17.8,-3.9,,,,,HPWL into SI 80275 um against 140456; 4712 hold endpoints by driver; 1665 delay cells
 13,2026-12-21,23c6207 RTL with run 12 placement and SCAN_ARRIVAL_BIN 10 (trial bin10f),global route,0.49,0,10.8,0,,,,682 hold buffers (655 endpoints); 480989 um; 0 antenna violations

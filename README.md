@@ -35,16 +35,19 @@ both rails and the match with the frozen RTL, each of which was open after run 0
 (`signoff/pending`); the committed views and the release. No sign-off run has judged the frozen RTL, so the verdict
 of run 06e (SIGNOFF FAIL, 24 checks passed) on RTL 47ff172 is still the latest.
 
-Run 12 (`runs/12_release.rst`) is `make signoff` in a clean checkout of ac1966b, continued with `make
-resume-signoff`. It has no overflow and setup +0.26 ps at global route, but its detailed route is slow: the 0th
-iteration took 74 minutes and left 21,243 violations, the 1st took 120 minutes and left 2,546, and the 2nd had
-started when this README was written. Run 11 (M5 straps at 2.7 um) routed no faster, so the grid is not the main
-cause. The scan stitch after the tree adds about 55,000 um to the nets into SI. A window of 10 ps on the clock
-arrival when choosing the next driver (`SCAN_ARRIVAL_BIN`) takes 60,000 um off the design's HPWL at the tree step,
-and on run 12's placement it gave 11% less global-route wire (480,989 against 541,317 um), setup +0.49 ps and as
-many hold cells in all (run 13, `runs/13_scan_order.rst`). The flow uses it from 51c45bb on, so run 12 is not the
-flow of the current commit from its tree step on. Run 13's detailed route, started beside run 12, was no faster in
-the first half of its 0th iteration, so the cause of the slow route is still open.
+Run 12 (`runs/12_release.rst`) is `make signoff` in a clean checkout of ac1966b, continued with
+`make resume-signoff`. It had no overflow and setup +0.26 ps at global route, but its detailed route was slow: the
+0th iteration took 74 minutes and left 21,243 violations, the 1st took 120 minutes and left 2,546. In the 2nd
+(1,785 at 70%) the kernel killed the router for want of memory, because the detailed route of a trial (run 13) ran
+beside it and the two needed more than the machine's 47 GB. Run 12 therefore has no routed database. Run 11 (M5
+straps at 2.7 um) routed no faster, so the grid is not the main cause.
+
+The scan stitch after the tree adds about 55,000 um to the nets into SI. A window of 10 ps on the clock arrival
+when choosing the next driver (`SCAN_ARRIVAL_BIN`) takes 60,000 um off the design's HPWL at the tree step, and on
+run 12's placement it gave 11% less global-route wire (480,989 against 541,317 um), setup +0.49 ps and as many hold
+cells in all (run 13, `runs/13_scan_order.rst`). The flow uses it from 51c45bb on. Its detailed route was no faster
+in the first half of the 0th iteration, so the cause of the slow route is still open. Run 14, a clean
+`make signoff` of 58431f0, was started at the end of this work and had not reached routing.
 
 The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are recorded in
 `runs/06_full_pass.rst`, the hold classes in `runs/10_hold_volume.rst` and the power grid in
@@ -64,7 +67,7 @@ The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are
 | core_clk sinks after sizing | skew <= 80 ps | 302.2 to 374.9 ps (placement parasitics) | run 12 tree step, ac1966b |
 | global route overflow, setup, hold | 0, >= 0, >= 0 | 0, +0.26 ps, worst hold path +12.0 ps | run 12 global route, ac1966b |
 | static IR drop VDD, VSS (placed, analyze_power_grid) | 3% | 2.47%, 2.64% with M5 at 5.4 um (1.97%, 2.16% at 2.7 um) | runs 09b and 09, ac1966b and 12da2b8 |
-| detailed route | 0 violations | 21,243 after the 0th iteration, 2,546 after the 1st (in progress) | run 12, ac1966b |
+| detailed route | 0 violations | 21,243 after the 0th iteration, 2,546 after the 1st, stopped out of memory in the 2nd | run 12, ac1966b |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,280 s, passed (run 12's detailed route beside it) | 5fcd732 |
 
 ## Tools
