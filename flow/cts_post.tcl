@@ -1,6 +1,20 @@
 # Clock tree completion and timing repair
 
 set block [ord::get_db_block]
+
+# Keep the tree builder's double-spacing rule on the core_clk and axi_clk trees only, as in run 06. It also gives
+# one to the root of every gated subtree (about 900 nets from the ICG outputs), whose wires then need twice the
+# spacing on M2 to M6 among the densest pins of the block.
+set cleared 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getNonDefaultRule] ne "NULL" && ![string match *core_clk* $name] && ![string match *axi_clk* $name]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "cts_post: double-spacing rule taken off $cleared gated subtree nets"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
