@@ -2,9 +2,9 @@
 
 set block [ord::get_db_block]
 
-# Keep the tree builder's double-spacing rule on the core_clk and axi_clk trees only, as in run 06. It also gives
-# one to the root of every gated subtree (about 900 nets from the ICG outputs), whose wires then need twice the
-# spacing on M2 to M6 among the densest pins of the block.
+# Keep the tree builder's double-spacing rule on the core_clk and axi_clk trees only. It also gives one to the root
+# of every gated subtree (about 900 nets from the ICG outputs), whose wires then need twice the spacing on M2 to M6
+# among the densest pins of the block.
 set cleared 0
 foreach net [$block getNets] {
   set name [$net getName]

@@ -115,7 +115,7 @@ trial was then stopped by hand at 60% of its 0th iteration (37.8 minutes, 7,737 
 Double spacing on the gated subtrees
 ====================================
 
-A second difference from run 06 lies in the clock nets. With every clock gate the root of a subtree of its own,
+A second suspect lies in the clock nets. With every clock gate the root of a subtree of its own,
 the tree builder gives a double-spacing rule (M2 and M3 at 0.036 um spacing for 0.018 um wires, up to M6) to 918
 clock nets in run 12's global-route database, against the 8 nets of the core_clk and axi_clk trees::
 
@@ -123,5 +123,5 @@ clock nets in run 12's global-route database, against the 8 nets of the core_clk
    rule CTS_NDR_0: M2 width 18 spacing 36, M3 width 18 spacing 36, M4 width 24 spacing 48, ...
 
 85fcb58 takes the rule off the 910 gated-subtree nets at the start of the tree step's own script and keeps it on
-the 8 others, as in run 06. Whether this, the scan window, or neither makes the detailed route faster is not yet
+the 8 others. How many nets had the rule in run 06 is not known, since its database is gone. Whether this, the scan window, or neither makes the detailed route faster is not yet
 known: run 14, a clean ``make signoff`` of 85fcb58 with both, had not reached routing at the end of this work.
