@@ -124,4 +124,5 @@ clock nets in run 12's global-route database, against the 8 nets of the core_clk
 
 85fcb58 takes the rule off the 910 gated-subtree nets at the start of the tree step's own script and keeps it on
 the 8 others. How many nets had the rule in run 06 is not known, since its database is gone. Whether this, the scan window, or neither makes the detailed route faster is not yet
-known: run 14, a clean ``make signoff`` of 85fcb58 with both, had not reached routing at the end of this work.
+known: run 14, a clean ``make signoff`` of 85fcb58 with both (its checkout brought to 50fbf47, which changes a comment,
+before the tree step), had not reached routing at the end of this work.
