@@ -126,3 +126,10 @@ clock nets in run 12's global-route database, against the 8 nets of the core_clk
 the 8 others. How many nets had the rule in run 06 is not known, since its database is gone. Whether this, the scan window, or neither makes the detailed route faster is not yet
 known: run 14, a clean ``make signoff`` of 85fcb58 with both (its checkout brought to 50fbf47, which changes a comment,
 before the tree step), had not reached routing at the end of this work.
+
+Run 14's tree step ended at 03:30 with the figures of the trial ``bin10f`` (1,665 delay cells, setup -17.8 ps, hold
+-3.9 ps, core_clk sinks from 302.2 to 374.9 ps) and the rule taken off 910 nets::
+
+   cts_post: double-spacing rule taken off 910 gated subtree nets
+
+Its global route was running when this record was written.
