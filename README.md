@@ -49,8 +49,8 @@ cells in all (run 13, `runs/13_scan_order.rst`). The flow uses it from 51c45bb o
 in the first half of the 0th iteration, so the cause of the slow route is still open. The tree builder also gives a
 double-spacing rule to the root of every gated subtree (910 nets in run 12, besides the 8 nets of the two main
 trees), and 85fcb58 takes it off them. Run 14, a clean `make signoff` of 85fcb58 with both changes (its checkout
-brought to 50fbf47, a comment only, before the tree step), was started at the end of this work and had not reached
-routing.
+brought to 50fbf47, a comment only, before the tree step), was started at the end of this work; its tree step
+matched the trial, and its global route was running.
 
 The first full pass (run 06, RTL 47ff172, with its ECO) and its sign-off run are recorded in
 `runs/06_full_pass.rst`, the hold classes in `runs/10_hold_volume.rst` and the power grid in
