@@ -93,15 +93,22 @@ views:
 signoff: clean
 	$(MAKE) resume-signoff
 
+# Run the ECO twice. The nets that the first pass adds or rewires (port buffers, clock clones) have no extracted
+# parasitics while it repairs hold, so the second pass repairs again on the extraction of the first one's result and
+# leaves the clock nets alone.
+SIGNOFF_VARIANT := $(ECO_VARIANT)_eco
+SIGNOFF_RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(SIGNOFF_VARIANT)
+
 # Continue the same steps from the last stage that is up to date.
 resume-signoff:
 	$(MAKE) final
 	status=0; \
 	$(MAKE) eco || status=1; \
-	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
-	signoff run signoff/wse_engine.toml -D variant=$(ECO_VARIANT) || status=1; \
-	$(MAKE) fanout vt clocks CHECK_RESULTS=$(ECO_RESULTS) || status=1; \
-	$(MAKE) scan-shift CHECK_INPUT=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) eco FLOW_VARIANT=$(ECO_VARIANT) ECO_CLOCK_SLEW=0 || status=1; \
+	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	signoff run signoff/wse_engine.toml -D variant=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) fanout vt clocks CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
+	$(MAKE) scan-shift CHECK_INPUT=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xprop utilisation check-faults unit-test || status=1; \
 	exit $$status
 
@@ -168,6 +175,8 @@ clean:
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(FLOW_VARIANT)
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(ECO_VARIANT) \
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(ECO_VARIANT)
+	rm -rf $(SIGNOFF_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(SIGNOFF_VARIANT) \
+	  $(WORK_HOME)/objects/asap7/wse_engine/$(SIGNOFF_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(SIGNOFF_VARIANT)
 
 include scripts/checks.mk
 include tests/tests.mk

@@ -60,8 +60,12 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers input ports buffered"
 
 # Split the clock nets with slow clock pins. ECO_CLOCK_SLEW is read at SS, which gives edges about 5% slower than
-# TT, where the limit of 60 ps applies.
-source $::env(DESIGN_HOME)/flow/eco_clock_slew.tcl
+# TT, where the limit of 60 ps applies. The second ECO pass sets it to 0 and leaves the clock nets alone, so that it
+# repairs hold on extracted parasitics only.
+set rewired {}
+if {$::env(ECO_CLOCK_SLEW) > 0} {
+  source $::env(DESIGN_HOME)/flow/eco_clock_slew.tcl
+}
 
 # Repair hold with the delay cells allowed, then setup
 set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
