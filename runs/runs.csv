@@ -26,4 +26,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 12,2026-12-21,23c6207 RTL; clean checkout of ac1966b (M5 straps at 5.4 um),detailed route,,,,,2546,,,21243 violations after the 0th iteration (74 min) and 2546 after the 1st (120 min); killed out of memory at 70% of the 2nd (1785) with run 13's router beside it
 13,2026-12-21,23c6207 RTL with run 12 placement and SCAN_ARRIVAL_BIN 10 (trial bin10f),cts,-17.8,-17.8,-3.9,,,,,HPWL into SI 80275 um against 140456; 4712 hold endpoints by driver; 1665 delay cells
 13,2026-12-21,23c6207 RTL with run 12 placement and SCAN_ARRIVAL_BIN 10 (trial bin10f),global route,0.49,0,10.8,0,,,,682 hold buffers (655 endpoints); 480989 um; 0 antenna violations
-14,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 (scan window 10 ps; double-spacing rule off the gated subtrees) brought to 50fbf47 before the tree step,cts,-17.8,-17.8,-3.9,,,,,same as trial bin10f: SRAMs -18.6 to +4.7 ps; 4712 hold endpoints by driver; 1665 delay cells; core_clk 302.2 to 374.9 ps; 910 nets lost the double-spacing rule; global route running at the end of this work
+14,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 (scan window 10 ps; double-spacing rule off the gated subtrees) brought to 50fbf47 before the tree step,cts,-17.8,-17.8,-3.9,,,,,same as trial bin10f: SRAMs -18.6 to +4.7 ps; 4712 hold endpoints by driver; 1665 delay cells; core_clk 302.2 to 374.9 ps; 910 nets lost the double-spacing rule
+14,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 continued at 91177c2,global route,8.3,0,9.3,0,,,,655 hold buffers (617 endpoints); 479130 um; 0 antenna violations
+14,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 continued at 91177c2,detailed route,21.2,0,-4.7,,0,,,converged in 4 passes in 84.5 min (18880 1731 747 13 0 violations); 370481 um; figures from 6_report before the ECO
+14e,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 continued at 91177c2 (first ECO pass; FLOW_VARIANT=base_eco),eco,15.1,0,-0.85,0,0,10800,57.8,signoff run FAIL on one hold endpoint at FF under a cloned clock driver (27 passed; record open); 84 port buffers; 8 clock drivers cloned; 106 hold buffers; 828 nets rerouted
