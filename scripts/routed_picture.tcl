@@ -3,13 +3,14 @@
 read_db $::env(ROUTED_ODB)
 set die [[ord::get_db_block] getDieArea]
 
-# Show the cells and SRAMs, the upper routing on M7 and the grid on M8 and M9, without fill and lower layers
+# Show the cells and SRAMs, and the routing and power straps on M5 to M7, without fill and lower layers. M8 and M9
+# are left out, because their straps cover more than half of the die and hide everything below.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Layers/M6" visible true
 gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Layers/M8" visible true
-gui::set_display_controls "Layers/M9" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 
