@@ -164,3 +164,76 @@ b761059, on the result of the first::
    [INFO RSZ-0032] Inserted 5 hold buffers.
    [INFO RSZ-0098] No setup violations found
    eco: 17 nets rerouted
+
+Its detailed route took 42 minutes and ended with 0 violations (23 after the 0th iteration). The flow's report of
+the result read setup +8.9 ps and hold +3.2 ps.
+
+Sign-off and release
+====================
+
+``signoff run signoff/wse_engine.toml --record`` on ``base_eco_eco``, from a checkout of f76359a beside the locked
+limits, passed every check that had something to judge and wrote ``runs/signoff.csv``
+(``runs/14_signoff_record.txt``)::
+
+   PASS  slack        36 of 36 items passed, 296 s
+   PASS  clocks       16 of 16 items passed, 649 s
+   PASS  ir           2 of 2 items passed, 837 s
+   PASS  drc          3 of 3 items passed, 1039 s
+   PASS  rtl          6 of 6 items passed, 1144 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wse_engine: 30 passed; not applicable: frozen, antenna, levels, record
+
+The release run, ``signoff run signoff/wse_engine.toml --release`` from a checkout of 1ac2ef3 on the same
+database, compared the figures with that record and gave SIGNOFF PASS (``runs/14_signoff_release.txt``)::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS wse_engine: 31 passed; not applicable: frozen, antenna, levels
+
+.. list-table:: Sign-off figures, run 06e (RTL 47ff172) against run 14 (frozen RTL 23c6207)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - run 06e
+     - run 14
+   * - register clock-pin slew, TT
+     - 60 ps
+     - 192.2 ps
+     - 59.7 ps
+   * - static IR drop, VDD and VSS
+     - 3%
+     - 5.31%, 10.11%
+     - 1.47%, 1.84%
+   * - rtl check
+     - pass
+     - open (RTL 47ff172, not the frozen one)
+     - pass
+   * - worst setup and hold slack
+     - 0
+     - +1.4 ps, +5.3 ps
+     - +15.1 ps, +3.7 ps
+   * - hold buffers and delay cells
+     - about 3,200
+     - 13,407
+     - 2,431
+   * - power on the workload, TT
+     - 
+     - 86.8 mW
+     - 99.9 mW
+   * - routed wire
+     - 
+     - 
+     - 370,908 um
+
+The project's own checks on ``base_eco_eco`` passed: ``make fanout vt clocks`` (core_clk insertion 337.0 ps and
+skew 69.6 ps, axi_clk 316.9 ps and 6.8 ps, crossing skew 36.8 ps, all at SS) and ``make scan-shift`` (all eight
+chains shifted through both lockup latches with no wrong or unknown bit). ``make xprop utilisation check-faults
+unit-test`` ran in the first ``make resume-signoff`` and passed.
+
+Not done
+========
+
+The second ECO pass was run by hand with ``make eco FLOW_VARIANT=base_eco ECO_CLOCK_SLEW=0`` followed by
+``make views`` and the own checks, the same steps that ``make resume-signoff`` takes from b761059 on; no single
+``make signoff`` of a clean checkout of b761059 or later has run. The clock-pin slew is met by 0.3 ps at TT and
+was not given more margin. The kit has no antenna rules, so ``antenna`` is not applicable.

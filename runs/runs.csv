@@ -30,3 +30,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 14,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 continued at 91177c2,global route,8.3,0,9.3,0,,,,655 hold buffers (617 endpoints); 479130 um; 0 antenna violations
 14,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 continued at 91177c2,detailed route,21.2,0,-4.7,,0,,,converged in 4 passes in 84.5 min (18880 1731 747 13 0 violations); 370481 um; figures from 6_report before the ECO
 14e,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 continued at 91177c2 (first ECO pass; FLOW_VARIANT=base_eco),eco,15.1,0,-0.85,0,0,10800,57.8,signoff run FAIL on one hold endpoint at FF under a cloned clock driver (27 passed; record open); 84 port buffers; 8 clock drivers cloned; 106 hold buffers; 828 nets rerouted
+14ee,2026-12-21,23c6207 RTL; second ECO pass of b761059 on run 14's first (FLOW_VARIANT=base_eco_eco),eco,15.1,0,3.7,0,0,10800,57.8,signoff run --record SIGNOFF PASS (30 passed) from f76359a; 5 hold buffers; 17 nets rerouted; release run from 1ac2ef3
