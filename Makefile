@@ -51,12 +51,12 @@ eco:
 	  RUN_LOG_NAME_STEM=eco
 	$(ORFS_ECO) do-6_report do-gds
 
-# Hand-off views of the database that sign-off judges, written to $(VIEWS) (flow/views.tcl gives the parts). Each
-# Liberty view is written in a session that loads its own corner only, and each mode's SDC in a session of its own.
-# The views are checked as they are written, and the target fails if any is missing. The committed copies in views/
-# are made from these at release (views/README.md). For a trial on another database, set VIEWS, VIEWS_ODB and
-# VIEWS_SPEF (empty: parasitics estimated from the placement, not for hand-off), VIEWS_GDS (empty: no GDS) and
-# WORK_HOME, so that nothing is written into build/flow.
+# Write the hand-off views of the database that sign-off judges into $(VIEWS) (flow/views.tcl gives the parts). Each
+# Liberty view is written in a run that loads its own corner only, and each mode's SDC in a run of its own. The views
+# are checked as they are written, and the target fails if any is missing. The committed copies in views/ are made
+# from these at release (Committed hand-off views). For a trial on another database, set VIEWS, VIEWS_ODB, VIEWS_SPEF,
+# VIEWS_GDS and WORK_HOME, so that nothing is written into build/flow. An empty VIEWS_SPEF estimates the parasitics
+# from the placement, which is not for hand-off, and an empty VIEWS_GDS leaves out the GDS.
 VIEWS ?= $(CURDIR)/build/views
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_SPEF ?= $(RESULTS)/6_final.spef
@@ -88,8 +88,8 @@ views:
 	exit $$status
 
 # Rebuild from the sources to GDS, repair the last timing misses by ECO, write the hand-off views, then run sign-off
-# and the project's own checks on the ECO result. Every step runs even when an earlier one fails, and the target
-# fails if any did.
+# and the project's own checks on the ECO result. Every step after the flow runs even when an earlier one fails, and
+# the target fails if any did.
 signoff: clean
 	$(MAKE) resume-signoff
 

@@ -68,7 +68,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(DESIGN_HOME)/flow/flow.sdc
 
 # The scan restitch takes the nearest clock driver within 10 ps of the latest one left, which keeps the chains short
-# for a few hundred more delay cells (runs/13_scan_order.rst).
+# for a few hundred more delay cells (run record "Run 13: scan order with an arrival window", section Tree step and
+# global route at 10 ps).
 export SCAN_ARRIVAL_BIN ?= 10
 
 # Routing

@@ -1,10 +1,6 @@
 # Clock gate and leaf sizing
 
-# The tree builder balances its branches to within about 100 ps here. Each core_clk driver that ends a branch (a
-# buffer that drives registers only, or a clock gate with its subtree) is sized in turn so that the arrival window of
-# the registers below it strays least from the median arrival of all sinks, among the sizes that keep their clock
-# slew within 50 ps at SS. A driver whose registers stay more than 15 ps early at its weakest size gets up to four
-# delay buffers in front.
+# Measure the arrival window and slew of a group
 proc group_window {pins} {
   set low 1e9
   set high -1e9
@@ -18,6 +14,7 @@ proc group_window {pins} {
   return [list $low $high $slew]
 }
 
+# Size a driver toward the target arrival
 proc size_to_target {inst pins masters target} {
   set best ""
   set best_error 1e9
@@ -39,6 +36,7 @@ proc size_to_target {inst pins masters target} {
   replace_cell $inst [expr {$best ne "" ? $best : $fallback}]
 }
 
+# Sort the core_clk sink arrivals
 proc core_clk_window {} {
   set arrivals {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -174,7 +172,9 @@ foreach inst [get_cells -hierarchical *u_icg] {
 }
 puts "cts_balance: sizing $buffers leaf buffers and [expr {[llength $drivers] - $buffers}] clock gates"
 
-# Size each driver, then delay those still early
+# Size each core_clk driver that ends a branch so that its registers stray least from the median arrival, because
+# the tree builder leaves the branches up to about 100 ps apart. Sizes that give a clock slew over 50 ps at SS are
+# passed over, and a driver whose registers stay more than 15 ps early gets up to four delay buffers in front.
 set delays 0
 foreach entry $drivers {
   lassign $entry inst input pins masters

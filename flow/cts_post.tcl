@@ -56,7 +56,7 @@ proc add_buffer {iterms master name x y} {
   return $buffer
 }
 
-# Sort the core_clk sinks by stage.
+# Sort the core_clk sinks by stage
 set stage_sinks {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {![is_gate $pin] && [regexp {^g_stage\\?\[(\d+)\\?\]} [get_full_name $pin] -> stage]} {
@@ -64,7 +64,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   }
 }
 
-# List the nets of the ungated core_clk tree, walking down from the port through buffers and inverters.
+# List the ungated core_clk tree nets
 set tree_nets {}
 set front [list [[$block findBTerm core_clk] getNet]]
 while {[llength $front] > 0} {
@@ -86,7 +86,7 @@ while {[llength $front] > 0} {
   set front $next
 }
 
-# Give each tree net the mean arrival at its loads and their locations.
+# Record arrivals and load points
 set ::clock_tree_nets {}
 dict for {name net} $tree_nets {
   set loads [get_pins -of_objects $net -filter "direction==input"]
@@ -287,7 +287,7 @@ dict for {inst chain} $chains {
 }
 puts "cts_post: $delays SRAM clock delay buffers, $outside SRAMs outside the window"
 
-# Pair the registers that cross between the clocks, as launch and capture clock pins.
+# Pair the crossing registers
 proc clock_pin {pin} {
   foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
     if {[get_property $candidate is_register_clock]} {
@@ -351,7 +351,7 @@ while {$shortfall > $step / 2.0 || ($added == 0 && $shortfall > 5.0)} {
 }
 puts [format "cts_post: %d delay buffers on axi_clk, %.1f ps from centre" $added $shortfall]
 
-# Connect the supplies of the new buffers.
+# Connect new buffer supplies
 global_connect
 
 # Read the constraints again with the tree built, so that port budgets count from its mean arrival.
@@ -359,7 +359,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Stitch the scan chains again by clock driver, and count the hold endpoints by class before and after
+# Restitch scan chains and count hold endpoints
 source $::env(DESIGN_HOME)/flow/hold_classes.tcl
 hold_classes placement_order
 source $::env(DESIGN_HOME)/flow/scan_restitch.tcl
@@ -385,8 +385,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Size the gates once more on the legal placement, which moved the latest sinks by about 10 ps in run 06, and
-# legalize the resized gates. Global routing repairs hold again after this.
+# Size the gates once more on the legal placement, which moves the latest sinks by about 10 ps, and legalize the
+# resized gates. Global routing repairs hold again after this.
 source $::env(DESIGN_HOME)/flow/cts_balance.tcl
 detailed_placement
 check_placement -verbose

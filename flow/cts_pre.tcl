@@ -23,7 +23,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts_pre: $count clock gates set to ICGx4_ASAP7_75t_SL"
 
-
 # Give every gate a buffered subtree of its own, since a gate that drives its 32 registers directly leaves clock-pin
 # slews of up to 190 ps at TT against the 60 ps limit. The tree builder then needs every gated net by name.
 set gated {}

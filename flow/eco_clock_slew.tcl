@@ -1,8 +1,6 @@
 # Clock-pin slew repair by driver cloning
 
-# A leaf net whose clock pins see a slow edge is split in two along its longer side. The far half moves to a clone
-# of the driver, fed from the same input nets and placed at that half's centre, so the arrival at those pins hardly
-# changes while both wires get shorter. Driver sizing does not help here: the slow edges come from the wire.
+# Collect the nets with slow clock pins
 set slew_limit $::env(ECO_CLOCK_SLEW)
 set slow_nets {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -14,6 +12,9 @@ foreach pin [get_pins -hierarchical */CLK] {
   dict set slow_nets [$net getName] $net
 }
 
+# Split each slow leaf net in two along its longer side, and move the far half to a clone of the driver that is fed
+# from the same input nets and placed at that half's centre. The arrival at those pins hardly changes while both wires
+# get shorter. Driver sizing would not help, because the slow edges come from the wire.
 set clones 0
 set rewired {}
 dict for {name net} $slow_nets {

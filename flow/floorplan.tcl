@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 
 # Size the core for 54% utilization, with the die (the outline that the top level sees) at 1.6 to 1 width to
 # height. Eight rows between core and die are left for the pins. With n rows the die is n * row + 2 * margin high and
-# 1.6 times that wide; both edges then fall on the row and site grid, since 1.6 * 0.270 is 8 sites of 0.054 um.
+# 1.6 times that wide. Both edges then fall on the row and site grid, since 1.6 * 0.270 is 8 sites of 0.054 um.
 set utilization 0.54
 set aspect 1.6
 set core_area [expr {($cell_area + $sram_area) / $utilization}]

@@ -7,7 +7,7 @@ set core_lx [$core xMin]
 set core_ux [$core xMax]
 set core_uy [$core yMax]
 
-# Collect the SRAMs by master and sort them into stage columns.
+# Sort the SRAMs into stage columns
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 set stages [llength [dict keys $srams]]
 puts "macro_place: [expr {2 * $stages}] SRAMs in $stages stage columns"
 
-# Read the M4 track grid and the first signal pin of the macro.
+# Read the M4 tracks and pin offset
 set master [[lindex [dict values [dict get $srams 0]] 0] getMaster]
 set height [$master getHeight]
 set width [$master getWidth]

@@ -1,19 +1,19 @@
 # Power grid
 
-# Supply nets
+# Connect the supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid with block pins on M8 and M9
+# Define the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
-# Rails along the rows
+# Add the M1 and M2 rails
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps on M5 and M6, across the core and over the SRAMs
+# Add the M5 and M6 straps
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
 
@@ -35,10 +35,10 @@ proc bump_offset {bump pitch width} {
 add_pdn_stripe -grid core -layer M8 -nets VSS -width 2.0 -pitch 4.545 -offset [bump_offset 50.0 4.545 2.0]
 add_pdn_stripe -grid core -layer M8 -nets VDD -width 0.45 -pitch 4.545 -offset [bump_offset 25.0 4.545 0.45]
 
-# Top straps on M9, 1.0 um apart
+# Add the M9 straps
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 
-# Connections
+# Connect the lower layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -48,6 +48,6 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins on M4, joined by the core's M5 straps that cross them
+# Join the SRAM pins on M4 to the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -40,7 +40,7 @@ proc place_row {ports edge start pitch} {
   return [lindex $tracks $index]
 }
 
-# Expand bus names into single bits in order.
+# Expand a bus into bits
 proc bits {name width} {
   set result {}
   for {set i 0} {$i < $width} {incr i} {
@@ -49,7 +49,7 @@ proc bits {name width} {
   return $result
 }
 
-# Find the lowest SRAM in the easternmost stack.
+# Find the bottom of the east stack
 set stack_bottom [$core yMax]
 set east_edge 0
 foreach inst [$block getInsts] {
@@ -65,13 +65,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core clock and reset at the south-west corner, then scan.
+# Place core clock, reset and scan
 set pitch 4
 set next [place_row {core_clk core_rst_n} south [$core xMin] $pitch]
 set scan [concat scan_en [bits scan_in 8] [bits scan_out 8]]
 place_row $scan south [expr {$next + [ord::microns_to_dbu 4.0]}] $pitch
 
-# AXI4-Lite clock, reset and channels in the middle third of the south edge.
+# Centre AXI4-Lite on the south edge
 set axil [list axi_clk axi_rst_n]
 lappend axil {*}[bits s_axil_awaddr 8] s_axil_awvalid s_axil_awready
 lappend axil {*}[bits s_axil_wdata 32] {*}[bits s_axil_wstrb 4] s_axil_wvalid s_axil_wready
@@ -83,13 +83,13 @@ set axil_pitch [expr {min(10, $third / ([llength $axil] * $m5_pitch))}]
 set axil_span [expr {[llength $axil] * $axil_pitch * $m5_pitch}]
 place_row $axil south [expr {[$die xMin] + $third + ($third - $axil_span) / 2}] $axil_pitch
 
-# Stream in across the middle of the west edge.
+# Centre stream input on the west edge
 set stream_in [concat [bits s_axis_tdata 48] s_axis_tvalid s_axis_tlast s_axis_tready]
 set west_pitch 10
 set west_span [expr {[llength $stream_in] * $west_pitch * $m4_pitch}]
 place_row $stream_in west [expr {([$die yMin] + [$die yMax] - $west_span) / 2}] $west_pitch
 
-# Stream out on the east edge, in the band below the last SRAM stack.
+# Place stream output below the east stack
 set stream_out [concat [bits m_axis_tdata 32] m_axis_tvalid m_axis_tlast m_axis_tready]
 set band [expr {$stack_bottom - [ord::microns_to_dbu 4.0] - [$core yMin]}]
 set east_pitch [expr {min(20, $band / ([llength $stream_out] * $m4_pitch))}]

@@ -1,11 +1,7 @@
 # Scan chain order by clock driver
 
-# The chains stitched at global placement follow location only, so a hop often goes from a register on one clock
-# driver to a register on another whose clock comes later, and every such hop needs hold buffers. Once the tree is
-# built the chains are stitched again: each chain keeps a strip of the core, visits the registers of one clock driver
-# together, and takes the drivers in falling order of clock arrival, so that a hop between drivers launches late and
-# captures early. The axi_clk registers of a strip come last, behind a lockup latch on the core_clk driver of the
-# register before it.
+# Stitch the chains again now that the tree is built. The chains from global placement follow location only, and
+# every hop from one clock driver to a later one needs hold buffers.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains 8
@@ -30,9 +26,10 @@ set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 puts "scan_restitch: $count scan flops, [dict size $axi_flops] on axi_clk, in $chains chains"
 
-# Order the flops of one clock: drivers by falling mean arrival, each driver's flops by nearest neighbour. With
-# SCAN_ARRIVAL_BIN above 0, the next driver is the nearest of those within that many ps of the latest one left, which
-# shortens the hops between drivers at the cost of up to that much skew against a hop.
+# Order the flops of one clock by driver, and each driver's flops by nearest neighbour. The drivers are taken by
+# falling mean arrival, so that a hop between drivers launches late and captures early. With SCAN_ARRIVAL_BIN above
+# 0, the next driver is the nearest of those within that many ps of the latest one left, which shortens the hops
+# between drivers at the cost of up to that much skew against a hop.
 proc order_by_driver {flops start} {
   set groups {}
   foreach flop $flops {
@@ -108,7 +105,8 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
-# Stitch each strip again from its scan_in buffer to its scan_out buffer
+# Stitch each strip again from its scan_in buffer to its scan_out buffer. Each chain keeps its strip of the core,
+# and the axi_clk flops of a strip come last.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set latches 0
 set start 0

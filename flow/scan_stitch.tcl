@@ -4,7 +4,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set chains 8
 
-# Collect the scan flops by location.
+# Sort the scan flops west to east
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -32,7 +32,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr start $length
 }
 
-# Make a net for a port that has none yet.
+# Make a net for a port that has none yet
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -70,7 +70,7 @@ proc remove_drivers {net} {
   }
 }
 
-# Stitch each chain from its scan_in port through SI and QN.
+# Stitch each chain through SI and QN
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -102,5 +102,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan_stitch: chain $chain holds [llength [lindex $orders $chain]] flops"
 }
 
-# Connect the supplies of the new buffers.
+# Connect new buffer supplies
 global_connect

@@ -1,8 +1,8 @@
 # Hand-off views
 
-# Checks of the written views
+# Check the written views
 
-# The planned edge of every signal port (specification, section Pins): south on M5, west and east on M4.
+# The planned edge of every signal port (the specification, section Pins): south on M5, west and east on M4.
 proc planned_edge {port} {
   switch -glob -- $port {
     s_axis_* { return west }
@@ -28,8 +28,8 @@ proc port_clock {port} {
   }
 }
 
-# Ports that the register map leaves unused: they are tied or read by nothing, so they have no arcs. They are the
-# ones listed under [[allow]] (unread_input, constant_output) in the sign-off configuration.
+# List the ports that the register map leaves unused, which are tied or read by nothing and have no arcs. They are
+# the ones listed under [[allow]] (unread_input, constant_output) in the sign-off configuration.
 proc unused_ports {} {
   set config [file join [file dirname [file normalize [info script]]] .. signoff wse_engine.toml]
   set names {}
@@ -322,7 +322,7 @@ proc check_sdc {path ports} {
   return $errors
 }
 
-# Report the errors of a check; a rejected view is renamed so that no later step takes it.
+# Report the errors of a check, and rename a rejected view so that no later step takes it.
 proc judge {kind path errors} {
   if {[llength $errors] == 0} {
     puts "views: PASS $kind $path"
@@ -352,7 +352,7 @@ if {[info exists ::env(VIEWS_CHECK)]} {
   exit 0
 }
 
-# The session
+# Write the views
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -391,8 +391,7 @@ proc load_parasitics {spef} {
 set ::clock_tree_built 1
 
 if {$part in {slow fast}} {
-  # Liberty of the functional mode at this corner. The constraints are copied without set_driving_cell, which
-  # write_timing_model would count into every arc.
+  # Copy the functional constraints without set_driving_cell, which write_timing_model would count into every arc.
   set corner $part
   set sdc_in $::env(DESIGN_HOME)/constraints/wse_engine.func.sdc
   set sdc_model $work/wse_engine.func.model_$corner.sdc
@@ -423,7 +422,7 @@ if {$part in {slow fast}} {
     # pins, and on the threshold-voltage implant layers (LVTN to SLVTP), and its obstruction rectangle stops at the
     # highest object (about 2 um below the north edge) instead of the outline. The top level connects to the
     # supplies on M8 and M9 and routes nothing over the block below M8, so the text is corrected here:
-    #   - the VDD and VSS pins keep only their M8 and M9 shapes (a guard: nothing else is expected there),
+    #   - the VDD and VSS pins keep only their M8 and M9 shapes (as a guard, since nothing else is expected there),
     #   - the obstructions keep M1 to M7 (and the cuts V1 to V6, if any), each as one rectangle over the whole
     #     outline, and drop every other layer.
     set raw $work/wse_engine.abstract.lef
@@ -547,7 +546,7 @@ if {$part in {slow fast}} {
     puts "views: $straps M8 and M9 supply straps in the database, [llength $pin_rects] supply pin shapes in the LEF"
     judge lef $lef $lef_errors
 
-    # The scan-inserted netlist of this database, without fill, taps and other physical-only cells.
+    # Write the netlist without physical-only cells
     set netlist $views/wse_engine.v
     write_verilog -remove_cells [find_physical_only_masters] $netlist
     puts "views: wrote $netlist"

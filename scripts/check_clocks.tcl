@@ -46,7 +46,7 @@ if {[file exists $spef]} {
   puts "check_clocks: the design is not placed, so wires have no parasitics"
 }
 
-# Sinks are register and SRAM clock pins. Clock gates pass the clock on and are not sinks.
+# Measure the register and SRAM clock pins of each clock. Clock gates pass the clock on and are not counted as sinks.
 set arrival {}
 set domain {}
 set times {}
@@ -82,7 +82,7 @@ foreach clock {core_clk axi_clk} {
     check_abort check_clocks "$clock reaches no register"
   }
 
-  # Make sure the tree is built: no sink may hang on the port net
+  # Stop if cells hang on the clock port
   set port_net [[$block findBTerm $clock] getNet]
   if {$port_net eq "NULL"} {
     check_abort check_clocks "the $clock port is not connected"
@@ -128,7 +128,7 @@ if {[llength $unclocked] > 0} {
   check_abort check_clocks "[llength $unclocked] sinks have no clock arrival, such as [lrange $unclocked 0 4]"
 }
 
-# Pair the registers of a crossing: launch in one clock, capture in the other
+# Pair the crossing registers
 proc clock_pin {pin} {
   set inst [get_cells -of_objects $pin]
   foreach candidate [get_pins -of_objects $inst] {
@@ -164,6 +164,7 @@ if {[dict size $pairs] == 0} {
   check_abort check_clocks "no register pair crosses between core_clk and axi_clk"
 }
 
+# Find the worst crossing skew
 set worst 0.0
 set worst_pair {}
 dict for {pair unused} $pairs {

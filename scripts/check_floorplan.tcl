@@ -36,7 +36,7 @@ set die [$block getDieArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
 
-# Utilization at floorplan, with the scan flops and without the taps, over the core
+# Check floorplan utilization with scan flops
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_odb
 set floorplan_area 0.0
@@ -52,7 +52,7 @@ report utilization [expr {abs($utilization - 54.0) <= 1.0}] \
   [format "%.2f%% of %.1f um2 (cells and SRAMs %.1f um2)" $utilization \
     [expr {[um $core_width] * [um $core_height]}] $floorplan_area]
 
-# Aspect ratio of the die, which is the outline that the top level sees
+# Check the die aspect ratio, since the die is the outline that the top level sees
 set die_width [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
 set aspect [expr {double($die_width) / $die_height}]
@@ -60,7 +60,7 @@ report aspect [expr {abs($aspect - 1.6) <= 0.001}] \
   [format "%.4f (die %.3f x %.3f um, core %.3f x %.3f um)" $aspect [um $die_width] [um $die_height] \
     [um $core_width] [um $core_height]]
 
-# SRAM stacks
+# Check the SRAM stacks
 set grid_y [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set track_origin [lindex $grid_y 0]
 set track_pitch [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
@@ -103,7 +103,7 @@ dict for {stage pair} $srams {
   report "column_east_$stage" [expr {abs($east) < [ord::microns_to_dbu 0.1]}] \
     [format "%.3f um from the column's east edge" [um $east]]
 
-  # Every signal pin centre on an M4 track
+  # Check SRAM pins on M4 tracks
   foreach inst [list $lower $upper] {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -120,7 +120,7 @@ dict for {stage pair} $srams {
 }
 report sram_pins_on_track [expr {$sram_pins > 0 && $off_track == 0}] "$off_track of $sram_pins SRAM signal pins off the M4 tracks"
 
-# Keep-outs: no row in the 2 um halo, no cell in it, and a blockage on the pin channel
+# Check the SRAM halos and pin channels
 set halo [ord::microns_to_dbu 2.0]
 set rows_in_halo 0
 set cells_in_halo 0
@@ -177,7 +177,7 @@ if {$off_rows > 0} {
 }
 report pin_channel [expr {$channels == 2 * $stages && $stages > 0}] "$channels of [expr {2 * $stages}] SRAMs with a 2 um pin channel blockage"
 
-# Pin sides
+# Check the pin sides
 set sides {}
 set supply_layers {}
 foreach bterm [$block getBTerms] {
@@ -230,6 +230,7 @@ dict for {name place} $sides {
 }
 report pin_sides [expr {[llength $misplaced] == 0}] "[dict size $sides] ports, [llength $misplaced] misplaced [lrange $misplaced 0 5]"
 
+# Check the south pin order
 set south [lsort -integer -index 1 [lmap {name place} $sides {
   if {[lindex $place 0] ne "south"} continue
   list $name [lindex $place 1]
@@ -249,6 +250,7 @@ foreach name {axi_clk axi_rst_n} {
 }
 report axi_clock_beside [expr {$beside}] "axi_clk and axi_rst_n next to the AXI4-Lite group"
 
+# Check the supply pin layers
 set top_pins [expr {[dict exists $supply_layers VDD] && [dict exists $supply_layers VSS]}]
 foreach net {VDD VSS} {
   if {$top_pins && [lsort [dict keys [dict get $supply_layers $net]]] ne {M8 M9}} {
@@ -257,7 +259,7 @@ foreach net {VDD VSS} {
 }
 report supply_pins $top_pins "VDD and VSS block pins on [lsort [dict keys [dict get $supply_layers VDD]]]"
 
-# Routing layers in the flow settings
+# Check the routing layer settings
 set config [open $design_home/flow/config.mk]
 set settings [read $config]
 close $config
@@ -267,7 +269,7 @@ regexp -line {^export MIN_ROUTING_LAYER\s*=\s*(\S+)} $settings -> min_layer
 regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> max_layer
 report routing_layers [expr {$min_layer eq "M2" && $max_layer eq "M7"}] "signals on $min_layer to $max_layer"
 
-# Tap distance along both wells of every row
+# Check tap distance in both wells
 set taps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [[$inst getMaster] getName]]} {
@@ -312,7 +314,7 @@ foreach row [$block getRows] {
 }
 report tap_distance [expr {$worst <= $limit}] [format "%.2f um at most, in %s" [um $worst] $worst_row]
 
-# Scan flops and chains
+# Check the scan flops
 set plain 0
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -357,6 +359,7 @@ proc next_links {net} {
   return $found
 }
 
+# Trace each chain
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < 8} {incr chain} {

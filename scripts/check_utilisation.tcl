@@ -42,7 +42,7 @@ puts [format "check_utilisation: cells %.1f um2, SRAMs %.1f um2, %d fill, decap 
 
 set utilisation [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
 
-# Show the synthesized netlist's figure too, which the core was sized from before the scan flops went in
+# Show the figure of the synthesized netlist alone, before the scan flops go in
 set synthesized [file join [file dirname $path] 1_synth.odb]
 if {[file exists $synthesized]} {
   set synth_db [odb::dbDatabase_create]

@@ -49,8 +49,8 @@ if {[catch {with_output_to_variable sdc_log [list read_sdc $sdc]} message]} {
   report sdc_read [expr {$count == 0}] "[file tail $sdc], $count warnings"
 }
 
-# Every endpoint constrained. In shift mode the clock gates are held open by scan_en, which OpenSTA does not
-# propagate a clock through, so only the functional mode is held to an empty check_setup.
+# Check that every endpoint is constrained. In shift mode the clock gates are held open by scan_en, which OpenSTA
+# does not propagate a clock through, so only the functional mode is held to an empty check_setup.
 with_output_to_variable setup_log { check_setup -verbose }
 set count [problems $setup_log]
 if {$mode eq "func"} {
@@ -68,6 +68,7 @@ if {[catch {with_output_to_variable rerun_log [list read_sdc $sdc]} message]} {
   report sdc_rerun [expr {$count == 0}] "[llength [all_clocks]] clocks propagated, $count warnings"
 }
 
+# Check the layout in the functional mode only
 if {$mode ne "func"} {
   if {$failures > 0} {
     puts "ci_gate: $failures items failed"
@@ -77,7 +78,7 @@ if {$mode ne "func"} {
   exit 0
 }
 
-# Macros inside the core, on the grid and apart
+# Check the macro placement
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -111,7 +112,7 @@ foreach line $illegal {
 }
 report macros [expr {[llength $macros] > 0 && [llength $illegal] == 0}] "[llength $macros] macros, [llength $illegal] illegal"
 
-# Supply pins of every instance on VDD or VSS
+# Check instance supply pins
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -131,7 +132,7 @@ foreach inst [$block getInsts] {
 }
 report supply_pins [expr {$unconnected == 0}] "$unconnected supply pins off their net"
 
-# Grid continuity of each supply net, from the block pins down to the rails and SRAM pins
+# Check supply grid continuity
 foreach net {VDD VSS} {
   if {[catch {with_output_to_variable grid_log [list check_power_grid -net $net -floorplanning]} message]} {
     report "power_grid_$net" 0 "check_power_grid stopped: $message"

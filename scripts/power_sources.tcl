@@ -1,8 +1,8 @@
 # IR drop feed points
 
 # Write the [power] sources of the sign-off configuration from a database with the power grid. The specification,
-# section Power grid and IR drop, places an assumed bump grid over the die: VDD at (25 + 50i, 25 + 50j) um and VSS at
-# (50 + 50i, 50 + 50j) um, each moved to the nearest M9 strap of its net.
+# section Power grid and IR drop, places an assumed bump grid over the die, with VDD at (25 + 50i, 25 + 50j) um and
+# VSS at (50 + 50i, 50 + 50j) um, and each bump is moved to the nearest M9 strap of its net.
 read_db $::env(POWER_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
