@@ -19,7 +19,7 @@ from a clean checkout of 1ac2ef3 gave SIGNOFF PASS, 31 checks passed, with froze
 (`runs/14_signoff_release.txt`). It judged run 14, which is `make signoff` in a clean checkout of 85fcb58,
 continued with `make resume-signoff` at 91177c2 and with the second ECO pass that b761059 adds. The commits in
 between change no input of the stages that ran before them (`runs/14_release.rst`). The figures below come from
-that run. Later commits change only records and documents. `signoff` is the sign-off tool that this project needs,
+that run. Later commits change only records, documents and script comments. `signoff` is the sign-off tool that this project needs,
 and only its SIGNOFF PASS signs the block off.
 
 The RTL is frozen at commit 23c6207: from there on, an RTL change needs a reason from a report, a review or a
