@@ -681,12 +681,14 @@ points, because the VSS row at y = 150 µm lies above the core.
 Current
 -------
 
-The bench workload draws 86.8 mW at TT (run 06), 41.6 mW of it in the six
-SRAMs. Each rail carries 124 mA, which is 2.5 µA/µm² over the logic and
-6.4 µA/µm² over the SRAMs. A VSS point carries 15.5 mA on average. The one at
-(200, 100) µm carries about 21 mA, because its share of the core (65 × 74 µm)
-holds three quarters of the third SRAM stack. A VDD point carries 8.3 mA on
-average and 11 mA at (225, 125) µm, above the same stack.
+The bench workload draws 99.9 mW at TT (run 14), 41.6 mW of it in the six SRAMs
+and 58.2 mW in the logic. Each rail carries 143 mA, which is 3.2 µA/µm² over
+the logic and 6.4 µA/µm² over the SRAMs. A VSS point carries 17.8 mA on
+average. The ones at (50, 100) and (200, 100) µm carry about 23.6 and 23.2 mA,
+because their shares of the core (73 × 74 µm and 65 × 74 µm) hold three fifths
+of the first SRAM stack and three quarters of the third. A VDD point carries
+9.5 mA on average and about 12.7 mA at (75, 75) and (75, 125) µm, whose shares
+of 50 × 50 µm each hold nearly half of the first stack.
 
 Resistance
 ----------
@@ -748,10 +750,10 @@ its share of the layer, parallel layers combined) drops
 
 from a radius a of 1 µm (half an M9 strap) out to the farthest corner of its
 share at r. For VSS, M8 and M6 give R_x = 0.64 Ω/sq and M9 and M7 give
-R_y = 0.95 Ω/sq. VDD has the same R_y and R_x = 1.79 Ω/sq. The worst VSS
-point has r = 65 µm and the worst VDD point r = 35 µm. Every term below M8 is
-taken at the SRAMs' density, and the cell rails at four times the mean density
-of the logic, since flops and clock gates cluster.
+R_y = 0.95 Ω/sq. VDD has the same R_y and R_x = 1.79 Ω/sq. The worst VSS point,
+at (50, 100) µm, has r = 69 µm and the worst VDD point r = 35 µm. Every term
+below M8 is taken at the SRAMs' density, and the cell rails at four times the
+mean density of the logic, since flops and clock gates cluster.
 
 .. list-table::
    :header-rows: 1
@@ -761,12 +763,12 @@ of the logic, since flops and clock gates cluster.
      - VDD estimate
      - budget
    * - M9 and M8 from the feed point, with M7 and M6 alongside
-     - 9.7 mV
-     - 7.0 mV
+     - 10.9 mV
+     - 8.1 mV
      - 1.8% (12.6 mV)
    * - V8 under the feed point (half its current) and V7 at each M7 crossing
-     - 0.25 mV
-     - 0.6 mV
+     - 0.27 mV
+     - 0.7 mV
      - 0.1%
    * - M7 between M8 straps 4.545 µm apart, V6 (7 cuts, 0.21 mA)
      - 0.38 mV
@@ -782,19 +784,28 @@ of the logic, since flops and clock gates cluster.
      - 0.1%
    * - V2 to V4 at each rail (3, 2 and 2 cuts, 20 Ω) and the M1 and M2 rails
        between M5 straps 5.4 µm apart
-     - 3.9 mV
-     - 3.9 mV
+     - 5.1 mV
+     - 5.1 mV
      - 0.6%
    * - total
+     - 17.1 mV (2.4%)
      - 14.7 mV (2.1%)
-     - 12.3 mV (1.8%)
      - 2.8% (19.6 mV)
 
-The formula gives 0.43 mV for the rail term with M5 at 2.7 µm. At 5.4 µm the
-IR analysis adds 3.5 mV on each rail, and that figure is taken here. The 0.2%
-left over covers what the formulas leave out: the die edges beside the outer
-feed points, the crowding of cells and SRAM pins, and the sign-off command's
-own resistances.
+The formula gives 0.56 mV for the rail term with M5 at 2.7 µm. At 5.4 µm the IR
+analysis of run 09 added 3.5 mV on each rail with run 06's 45.2 mW in the
+logic, which is 4.5 mV at run 14's 58.2 mW, and that figure is taken here. The
+rail term thus overruns its 0.6% by 0.9 mV, which the M9 and M8 line covers
+with 1.7 mV to spare on VSS and 4.5 mV on VDD, so the total stays within 2.8%.
+The 0.2% left over covers what the formulas leave out: the die edges beside the
+outer feed points, the crowding of cells and SRAM pins, and the sign-off
+command's own resistances.
+
+With run 14's current the estimate gives 2.4% on VSS and 2.1% on VDD. The
+sign-off command, with the kit's resistances and the workload's own activity
+at the same 99.9 mW, reads 1.84% on VSS (12.9 mV) and 1.47% on VDD (10.3 mV)
+on the routed database of run 14. The grid therefore meets 3% on each rail,
+with 1.16% to spare on VSS.
 
 Grid
 ----
@@ -878,7 +889,8 @@ because the DRC deck needs them. The IR analysis of the placed database of
 run 09 gives 1.97% on VDD and 2.16% on VSS with M5 at 2.7 µm and these
 resistances, and 2.12% and 2.36% with 0.4 Ω/sq on M8 and M9. With M5 at
 5.4 µm the same analysis gives 2.47% and 2.64%, which leaves 0.36% of the
-limit on VSS.
+limit on VSS. These analyses took run 06's 86.8 mW and were not repeated at
+run 14's current, for which the sign-off figures under Budget decide.
 
 Timing budgets at SS
 ====================

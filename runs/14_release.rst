@@ -225,10 +225,49 @@ database, compared the figures with that record and gave SIGNOFF PASS (``runs/14
      - 
      - 370,908 um
 
-The project's own checks on ``base_eco_eco`` passed: ``make fanout vt clocks`` (core_clk insertion 337.0 ps and
-skew 69.6 ps, axi_clk 316.9 ps and 6.8 ps, crossing skew 36.8 ps, all at SS) and ``make scan-shift`` (all eight
-chains shifted through both lockup latches with no wrong or unknown bit). ``make xprop utilisation check-faults
-unit-test`` ran in the first ``make resume-signoff`` and passed.
+Among the sign-off checks that passed, ``sdc`` found the port budgets of ``signoff/wse_engine.limits.toml`` and
+``signoff/wse_engine.toml`` applied in both modes at SS, TT and FF (375 ps outside for ``s_axis_*``, 330 ps for
+``m_axis_*`` and 830 ps for ``s_axil_*``, in and out), and ``slack`` met them. At SS in the functional mode the
+worst paths from and to each group, in the sign-off's list of endpoints (``timing/func/SS/sta.tsv``), are:
+
+.. list-table:: Setup slack of the port paths, func at SS
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - from the inputs
+     - to the outputs
+   * - ``s_axis_*``
+     - 375 ps
+     - +24.2 ps, ``s_axis_tvalid`` to an input FIFO clock gate
+     - +44.4 ps, ``s_axis_tready`` from ``core_rst_n``
+   * - ``m_axis_*``
+     - 330 ps
+     - +15.1 ps, ``m_axis_tready`` to the output FIFO's head clock gate
+     - +76.4 ps, ``m_axis_tlast`` from ``core_rst_n``
+   * - ``s_axil_*``
+     - 830 ps
+     - +171.6 ps, ``s_axil_araddr[2]`` to a read-data register
+     - +110.1 ps, ``s_axil_awready`` from ``axi_rst_n``
+
+The +15.1 ps of ``m_axis_tready`` is the block's worst setup slack. Hold on these ports is met by +8.8 ps at worst in
+the same list (``s_axis_tvalid`` at FF). ``routing`` found no signal net above M7 and no supply net above M9: the
+signal wire lies on M2 to M7 (20.5 um of it on M7), with none on M1, M8 or M9.
+
+The project's own checks on ``base_eco_eco`` passed: ``make fanout`` (25 sinks at most, on a coefficient shadow flop,
+21 on a shift shadow and 20 on an enable copy, so none of the 760 flops over 48), ``make vt`` (6,882 SLVT cells of
+64,308 standard cells, 10.70% against 32%), ``make clocks`` (core_clk insertion 337.0 ps and skew 69.6 ps, axi_clk
+316.9 ps and 6.8 ps, crossing skew 36.8 ps, all at SS) and ``make scan-shift`` (all eight chains shifted through both
+lockup latches with no wrong or unknown bit). ``make xprop utilisation check-faults unit-test`` ran in the first
+``make resume-signoff`` and passed, ``make utilisation`` with 54.19% on ``base/2_1_floorplan.odb``.
+
+``make signoff`` does not run ``make check-floorplan``. It was run afterwards on run 14's ``base/3_place.odb`` and
+passed every item, and on ``base/3_3_place_gp.odb``, as in CI, every item but the cells in the SRAM halos, which it
+leaves until the cells sit on rows. The 205 signal ports lie on their sides (``s_axis_*`` west, ``m_axis_*`` east at
+y = 9.1 to 41.8 um, below the third SRAM stack, ``s_axil_*`` south at x = 98.2 to 144.7 um, in the middle third,
+clocks, resets and scan south), ``core_clk`` and ``core_rst_n`` are the first two south pins from the south-west
+corner (at x = 2.17 and 2.36 um; positions from ``views/wse_engine.lef``), the VDD and VSS block pins are on M8 and
+M9, and ``flow/config.mk`` routes the signals on M2 to M7.
 
 Not done
 ========

@@ -53,9 +53,15 @@ time on a 47 GB machine.
 | coverage, lines and branches | >= 90% | 100%, 100% | run 14 sign-off |
 | mutants caught | >= 85% of 30, 70% of 20 in control | 100%, 100% | run 14 sign-off |
 | cells (STAGES = 3) | about 51,000, at most 1.5 times the plan | 56,580 synthesised, 64,308 placed | run 14 sign-off |
+| enable, coefficient and shift copy fanout | at most 48 sinks, scan input included | 25 on a coefficient shadow, 21 on a shift shadow, 20 on an enable copy; 0 of 760 flops over 48 | run 14, `make fanout` |
+| SLVT share of the standard cells | at most 32% | 10.70% (6,882 of 64,308) | run 14, `make vt` |
 | starting utilisation, outline | 54%, 1.6:1 die, <= 36,839 um2 | 54.2%, 1.6000, 36,709 um2 | run 14, `make utilisation` |
+| pin sides | `s_axis_*` west, `m_axis_*` east below the third SRAM stack, `s_axil_*` south in the middle third, clocks, resets and scan south | 205 signal ports, 0 misplaced | run 14 `3_place.odb`, `make check-floorplan` |
+| core_clk entry | south edge, first pin from the south-west corner, `core_rst_n` beside it | core_clk first at x = 2.17 um, core_rst_n next at 2.36 um | run 14 `3_place.odb`, `make check-floorplan`; `views/wse_engine.lef` |
+| signal and supply layers | signals on M2 to M7, supplies on M8 and M9 | signal wire on M2 to M7 only (20.5 um on M7, none on M8 and M9); VDD and VSS pins on M8 and M9 | run 14 sign-off (routing), `make check-floorplan` |
 | setup slack, SS / TT / FF (func) | >= 0 | +15.1 / +99.8 / +131.4 ps | run 14 sign-off |
 | hold slack, worst over modes and corners | >= 0 | +3.7 ps | run 14 sign-off |
+| port budgets outside the block, `s_axis_*` / `m_axis_*` / `s_axil_*` | 375 / 330 / 830 ps, in and out | applied in both modes at SS, TT and FF; met by +15.1 ps at worst (SS, `m_axis_tready` in), outputs by +44.4 ps (`s_axis_tready`) | run 14 sign-off (sdc, slack) |
 | core_clk insertion, skew at SS | 350 ps, 80 ps | 337.0 ps, 69.6 ps | run 14, `make clocks` |
 | axi_clk insertion, skew at SS | 420 ps, 80 ps | 316.9 ps, 6.8 ps | run 14, `make clocks` |
 | crossing skew at SS | 80 ps | 36.8 ps | run 14, `make clocks` |
