@@ -40,14 +40,13 @@ final:
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(ECO_VARIANT)
 ECO_HOLD_MARGIN ?= 5
-ECO_CLOCK_SLEW ?= 52
 ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	ECO_INPUT=$(RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	ECO_INPUT=$(RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco
 	$(ORFS_ECO) do-6_report do-gds
 
@@ -93,10 +92,9 @@ views:
 signoff: clean
 	$(MAKE) resume-signoff
 
-# Run the ECO twice. The nets that the first pass adds or rewires (port buffers, clock clones) have no extracted
-# parasitics while it repairs hold, so the second pass repairs again on the extraction of the first one's result and
-# leaves the clock nets alone.
-SIGNOFF_VARIANT := $(ECO_VARIANT)_eco
+# One ECO pass repairs on the extraction of the routed database. The placement and tree steps leave it no port buffers
+# or clock nets to add.
+SIGNOFF_VARIANT := $(ECO_VARIANT)
 SIGNOFF_RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(SIGNOFF_VARIANT)
 
 # Continue the same steps from the last stage that is up to date.
@@ -104,7 +102,6 @@ resume-signoff:
 	$(MAKE) final
 	status=0; \
 	$(MAKE) eco || status=1; \
-	$(MAKE) eco FLOW_VARIANT=$(ECO_VARIANT) ECO_CLOCK_SLEW=0 || status=1; \
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	signoff run signoff/wse_engine.toml -D variant=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) fanout vt clocks CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
@@ -175,8 +172,6 @@ clean:
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(FLOW_VARIANT)
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(ECO_VARIANT) \
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(ECO_VARIANT)
-	rm -rf $(SIGNOFF_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(SIGNOFF_VARIANT) \
-	  $(WORK_HOME)/objects/asap7/wse_engine/$(SIGNOFF_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(SIGNOFF_VARIANT)
 
 include scripts/checks.mk
 include tests/tests.mk

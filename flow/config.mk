@@ -57,14 +57,19 @@ export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
 # Four fixed H-tree levels and a buffer every 50 um keep the top of the tree from driving long unbuffered stars.
-# Clusters of up to 32 sinks within 80 um give each gate's registers one buffer level. The pre-CTS step adds the
-# gated nets to the list of nets (flow/cts_pre.tcl).
+# The tree builder stops at the clock gates, and the post-CTS step gives each gate's registers their leaves
+# (flow/cts_leaves.tcl). Balancing loads are left out, since the gates and leaves are sized to the arrival instead.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -distance_between_buffers 50 \
-  -num_static_layers 4 -sink_clustering_size 32 -sink_clustering_max_diameter 80 -clk_nets {core_clk axi_clk}
+  -num_static_layers 4 -sink_clustering_size 32 -sink_clustering_max_diameter 80 -dont_use_dummy_load \
+  -clk_nets {core_clk axi_clk}
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(DESIGN_HOME)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_LEAF_SINKS ?= 32
+export CTS_LEAF_SPAN ?= 30
+export CTS_LEAF_SLEW ?= 40
 export FLOW_SDC = $(DESIGN_HOME)/flow/flow.sdc
 
 # The scan restitch takes the nearest clock driver within 10 ps of the latest one left, which keeps the chains short

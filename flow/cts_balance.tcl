@@ -15,8 +15,10 @@ proc group_window {pins} {
 }
 
 # Size a driver toward the target arrival
+# The masters come in order of rising power. The first one within 3 ps of the best error is taken, so that a
+# weaker, cheaper driver wins where a stronger one gains little.
 proc size_to_target {inst pins masters target} {
-  set best ""
+  set errors {}
   set best_error 1e9
   set fallback ""
   set fallback_slew 1e9
@@ -28,12 +30,19 @@ proc size_to_target {inst pins masters target} {
       set fallback_slew $slew
     }
     set error [expr {max($high - $target, $target - $low)}]
-    if {$slew <= 50.0 && $error < $best_error} {
-      set best $master
-      set best_error $error
+    if {$slew <= 50.0} {
+      lappend errors $master $error
+      set best_error [expr {min($best_error, $error)}]
     }
   }
-  replace_cell $inst [expr {$best ne "" ? $best : $fallback}]
+  set chosen $fallback
+  foreach {master error} $errors {
+    if {$error <= $best_error + 3.0} {
+      set chosen $master
+      break
+    }
+  }
+  replace_cell $inst $chosen
 }
 
 # Sort the core_clk sink arrivals
@@ -143,14 +152,21 @@ puts [format "cts_balance: core_clk sinks from %.1f to %.1f ps, aiming at %.1f p
   [lindex $arrivals 0] [lindex $arrivals end] $target]
 
 # Collect the buffers that drive registers only, then the core_clk clock gates with their subtrees
-set buffer_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set gate_masters {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
-  ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set buffer_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL}
 set drivers {}
-foreach inst [concat [get_cells clkbuf_*] [get_cells -quiet clock_leaf_*]] {
+foreach inst [concat [get_cells clkbuf_*] [get_cells -quiet clock_leaf_*] [get_cells -quiet gated_leaf_*]] {
   if {[string match *u_regs* [get_full_name $inst]] || [string match *axi_clk* [get_full_name $inst]]} {
     continue
+  }
+  if {[string match gated_leaf_* [get_full_name $inst]]} {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/A]] \
+      -filter "direction==output"]]
+    if {[string match u_regs* [get_full_name $gate]]} {
+      continue
+    }
   }
   set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
   set registers_only 1
@@ -164,31 +180,57 @@ foreach inst [concat [get_cells clkbuf_*] [get_cells -quiet clock_leaf_*]] {
   }
 }
 set buffers [llength $drivers]
+
+# Size the gates ahead of the leaves below them, since a gate moves every leaf of its group
+set gate_drivers {}
 foreach inst [get_cells -hierarchical *u_icg] {
   if {![string match u_regs.* [get_full_name $inst]]} {
-    lappend drivers [list $inst CLK [registers_below [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]]] \
+    lappend gate_drivers [list $inst CLK [registers_below [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]]] \
       $gate_masters]
   }
 }
-puts "cts_balance: sizing $buffers leaf buffers and [expr {[llength $drivers] - $buffers}] clock gates"
+set drivers [concat $gate_drivers $drivers]
+puts "cts_balance: sizing [llength $gate_drivers] clock gates and $buffers leaf buffers"
 
 # Size each core_clk driver that ends a branch so that its registers stray least from the median arrival, because
-# the tree builder leaves the branches up to about 100 ps apart. Sizes that give a clock slew over 50 ps at SS are
-# passed over, and a driver whose registers stay more than 15 ps early gets up to four delay buffers in front.
+# the gates and leaves leave the groups up to about 100 ps apart. Sizes that give a clock slew over 50 ps at SS are
+# passed over. The groups whose registers stay more than 15 ps early then get a delay buffer in front of their driver,
+# all in one round, and are sized again, for up to four rounds.
 set delays 0
-foreach entry $drivers {
-  lassign $entry inst input pins masters
-  size_to_target $inst $pins $masters $target
-  for {set added 0} {$added < 4} {incr added} {
-    lassign [group_window $pins] low high slew
-    if {$high >= $target - 15.0} {
-      break
+set pending $drivers
+for {set round 0} {$round < 4 && [llength $pending] > 0} {incr round} {
+  set early {}
+  set held {}
+  set delayed_nets {}
+  foreach entry $pending {
+    lassign $entry inst input pins masters
+    set input_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/$input]]]
+    if {[dict exists $delayed_nets $input_net]} {
+      lappend held $entry
+      continue
     }
+    size_to_target $inst $pins $masters $target
+    lassign [group_window $pins] low high slew
+    if {$high < $target - 15.0} {
+      lappend early $entry
+      if {$input eq "CLK"} {
+        dict set delayed_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]]] 1
+      }
+    }
+  }
+  foreach entry $early {
+    lassign $entry inst input pins masters
     add_delay $inst $input
     incr delays
-    estimate_parasitics -placement
-    size_to_target $inst $pins $masters $target
   }
+  if {[llength $early] > 0} {
+    estimate_parasitics -placement
+  }
+  set pending [concat $early $held]
+}
+foreach entry $pending {
+  lassign $entry inst input pins masters
+  size_to_target $inst $pins $masters $target
 }
 set arrivals [core_clk_window]
 puts [format "cts_balance: %d delay buffers added, core_clk sinks now from %.1f to %.1f ps" $delays \

@@ -18,6 +18,9 @@ puts "cts_post: double-spacing rule taken off $cleared gated subtree nets"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Cluster the registers under each clock gate
+source $::env(DESIGN_HOME)/flow/cts_leaves.tcl
+
 # Size clock gates and leaf buffers to even out the arrivals
 source $::env(DESIGN_HOME)/flow/cts_balance.tcl
 
@@ -370,6 +373,23 @@ if {[info exists ::env(CTS_STOP_BEFORE_REPAIR)] && $::env(CTS_STOP_BEFORE_REPAIR
   puts "cts_post: stopped before repair"
   exit
 }
+
+# Keep the input port buffers of the placement step. Setup repair would remove them, and the ECO would then have to
+# add them on the routed database, where their nets have no extracted parasitics.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "cts_post: $port_buffers input port buffers kept through repair"
 
 # Repair setup at both corners, then hold with the HB delay cells allowed. The SRAM inputs need about 55 ps of hold
 # at every corner, which takes one delay cell where it takes two or three buffers. The delay cells are barred again

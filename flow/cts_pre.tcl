@@ -22,15 +22,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_pre: $count clock gates set to ICGx4_ASAP7_75t_SL"
-
-# Give every gate a buffered subtree of its own, since a gate that drives its 32 registers directly leaves clock-pin
-# slews of up to 190 ps at TT against the 60 ps limit. The tree builder then needs every gated net by name.
-set gated {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-set ::env(CTS_ARGS) [string map [list "-clk_nets \{core_clk axi_clk\}" "-clk_nets \{core_clk axi_clk [join $gated { }]\}"] \
-  $::env(CTS_ARGS)]
-puts "cts_pre: [llength $gated] gated nets get a subtree"

@@ -27,44 +27,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Buffer every input port that still meets logic directly, beside its pin
-set core [$block getCoreArea]
-set port_buffers 0
+# Count the input ports that meet logic directly. The placement step buffers them all and the tree step keeps those
+# buffers, so a port found here would get no buffer on extracted parasitics.
+set direct_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     continue
   }
-  set direct 0
   foreach iterm [$net getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set direct 1
+      incr direct_ports
+      break
     }
-  }
-  if {$direct} {
-    set name eco_port_buffer_$port_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set pin_box [$bterm getBBox]
-    $buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {max([$pin_box yMin], [$core yMin])}]
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
   }
 }
-puts "eco: $port_buffers input ports buffered"
-
-# Split the clock nets with slow clock pins. ECO_CLOCK_SLEW is read at SS, which gives edges about 5% slower than
-# TT, where the limit of 60 ps applies. The second ECO pass sets it to 0 and leaves the clock nets alone, so that it
-# repairs hold on extracted parasitics only.
-set rewired {}
-if {$::env(ECO_CLOCK_SLEW) > 0} {
-  source $::env(DESIGN_HOME)/flow/eco_clock_slew.tcl
+if {$direct_ports > 0} {
+  utl::warn FLW 731 "eco: $direct_ports input ports meet logic without a buffer"
 }
 
 # Repair hold with the delay cells allowed, then setup
@@ -76,8 +55,8 @@ repair_timing -setup -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 
-# Destroy the wires of every signal net whose pins were added, moved, resized or rewired
-set touched $rewired
+# Destroy the wires of every signal net whose pins were added, moved or resized
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
