@@ -50,7 +50,8 @@ chain 4), and the core_clk sinks from 302.2 to 374.9 ps after the second sizing 
      - 4,712
      -
 
-Hold repair in the tree step inserted 1,665 delay cells.
+Hold repair in the tree step inserted 4,533 delay cells (``HB4xp67``), counted in ``4_cts.odb``. The repair's own
+line ``Inserted 1665 hold buffers``, which this record and the README first quoted, gives only its last pass.
 
 Global route
 ============
@@ -215,7 +216,7 @@ database, compared the figures with that record and gave SIGNOFF PASS (``runs/14
    * - hold buffers and delay cells
      - about 3,200
      - 13,407
-     - 2,431
+     - 5,299
    * - power on the workload, TT
      - 
      - 86.8 mW

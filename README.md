@@ -29,8 +29,8 @@ failing test, named in its commit. The die is 242.352 x 151.470 um (1.6000:1, 36
 Closed in run 14, each judged by the sign-off run:
 
 - hold repair volume: the scan chains stitched again by clock driver after the tree, with a 10 ps arrival window,
-  and all 212 axi_clk flops behind two lockup latches; 1,665 delay cells in the tree step, 655 buffers at global
-  route and 111 in the two ECO passes, against 13,407 in run 06;
+  and all 212 axi_clk flops behind two lockup latches; 4,533 delay cells in the tree step, 655 buffers at global
+  route and 111 cells in the two ECO passes, 5,299 in all against 13,407 in run 06;
 - clock-pin slew: a buffered subtree under every clock gate and a driver split in the ECO for the slowest leaf
   nets, 59.7 ps at TT against 60 ps; core_clk insertion 337.0 ps and skew 69.6 ps at SS;
 - static IR drop with the grid derived from the current: 1.47% on VDD and 1.84% on VSS against 3%;
@@ -67,7 +67,7 @@ time on a 47 GB machine.
 | crossing skew at SS | 80 ps | 36.8 ps | run 14, `make clocks` |
 | register clock-pin slew, TT | 60 ps | 59.7 ps | run 14 sign-off |
 | SRAM clock against its stage's registers | -20 to +5 ps | -18.6 to +4.7 ps (placement parasitics) | run 14 tree step |
-| hold cells inserted | about 3,200 (two per SRAM input) | 1,665 delay cells, 655 + 106 + 5 buffers | run 14 |
+| hold cells inserted | about 3,200 (two per SRAM input) | 5,299: 4,533 delay cells in the tree step, 655 buffers at global route, 110 delay cells and 1 buffer in the ECO passes | run 14, counted in the databases |
 | static IR drop VDD, VSS | 3% | 1.47%, 1.84% | run 14 sign-off |
 | power on the bench workload, TT | for information | 99.9 mW, 41.6 mW of it in the SRAMs (estimate) | run 14 sign-off |
 | detailed route | 0 violations | 0 (4 passes, 84.5 min on 8 threads) | run 14 |
