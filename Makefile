@@ -15,7 +15,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final eco views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture picture-routed clean resume-signoff
+.PHONY: synth floorplan place cts route final eco views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture picture-routed picture-tree clean resume-signoff
 
 synth:
 	$(ORFS) synth
@@ -166,6 +166,23 @@ picture-routed:
 	ROUTED_ODB=$(or $(ROUTED_ODB),$(RESULTS)/6_final.odb) PICTURE=$(WORK_HOME)/wse_engine_routed_full.png \
 	  xvfb-run -a openroad -no_init -no_splash -gui scripts/routed_picture.tcl
 	convert $(WORK_HOME)/wse_engine_routed_full.png -colors 16 $(WORK_HOME)/wse_engine_routed.png
+
+# The core_clk tree coloured by level, with its legend beside it (scripts/tree_picture.tcl). The viewer draws the
+# highlighted cells at half strength over black, so convert doubles the brightness and maps every pixel to the
+# nearest of these colours before -colors 16: black, white, two greys, the viewer's eight highlight colours, and
+# olive, teal, maroon and navy, which take the edge pixels of yellow, cyan, red and blue cells.
+TREE_PALETTE := xc:black xc:white 'xc:rgb(160,160,164)' 'xc:rgb(80,80,82)' 'xc:rgb(0,255,0)' 'xc:rgb(255,255,0)' \
+	'xc:rgb(0,255,255)' 'xc:rgb(255,0,255)' 'xc:rgb(255,0,0)' 'xc:rgb(0,128,0)' 'xc:rgb(128,0,128)' \
+	'xc:rgb(0,0,255)' 'xc:rgb(128,128,0)' 'xc:rgb(0,128,128)' 'xc:rgb(128,0,0)' 'xc:rgb(0,0,128)'
+
+picture-tree:
+	mkdir -p $(WORK_HOME)
+	TREE_ODB=$(or $(TREE_ODB),$(RESULTS)/6_final.odb) PICTURE=$(WORK_HOME)/wse_engine_tree_full.png \
+	  xvfb-run -a openroad -no_init -no_splash -gui -threads 2 scripts/tree_picture.tcl \
+	  > $(WORK_HOME)/wse_engine_tree.log; status=$$?; cat $(WORK_HOME)/wse_engine_tree.log; exit $$status
+	sed -n 's/^legend: //p' $(WORK_HOME)/wse_engine_tree.log > $(WORK_HOME)/wse_engine_tree.txt
+	convert \( $(TREE_PALETTE) +append -write mpr:palette +delete \) $(WORK_HOME)/wse_engine_tree_full.png \
+	  -level 0%,50% +dither -remap mpr:palette -colors 16 $(WORK_HOME)/wse_engine_tree.png
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/wse_engine/$(FLOW_VARIANT) \
