@@ -78,6 +78,11 @@ while {[llength $front] > 0} {
       if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
         continue
       }
+
+      # Leave out the nets behind the balancing delay buffers, whose weak drive a long SRAM branch would slow
+      if {[string match clock_delay_* [$inst getName]]} {
+        continue
+      }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
@@ -204,7 +209,8 @@ proc hang_sram {buffer chain net} {
 
 # Measure each SRAM after every round. One that is late loses delay buffers, or without any is hung on an earlier
 # net, and one that is more than 5 ps ahead of the middle of its window gets delay buffers in front.
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set delay_step 15.0
 set delays 0
 set changed [dict keys $buffers]
 for {set round 1} {$round <= 12 && [llength $changed] > 0} {incr round} {
@@ -222,8 +228,8 @@ for {set round 1} {$round <= 12 && [llength $changed] > 0} {incr round} {
     set lag [expr {[get_property $pin arrival_max_rise] - $registers}]
     set buffer [dict get $buffers $inst]
     if {$lag > $late && [llength [dict get $chains $inst]] > 0} {
-      # Take off about one delay buffer for every 12 ps behind the middle, from the tree end of the chain
-      for {set count [expr {max(1, int(ceil(($lag - $middle) / 12.0)))}]} \
+      # Take off about one delay buffer for each step behind the middle, from the tree end of the chain
+      for {set count [expr {max(1, int(ceil(($lag - $middle) / $delay_step)))}]} \
         {$count > 0 && [llength [dict get $chains $inst]] > 0} {incr count -1} {
         set chain [dict get $chains $inst]
         set last [lindex $chain end]
@@ -241,8 +247,8 @@ for {set round 1} {$round <= 12 && [llength $changed] > 0} {incr round} {
       dict set wanted $inst [expr {[dict get $wanted $inst] - ($lag - $middle)}]
       lappend changed $inst
     } elseif {$lag < $middle - 5.0} {
-      # Add about one delay buffer for every 12 ps short of the middle
-      for {set count [expr {max(1, int(($middle - $lag) / 12.0))}]} {$count > 0} {incr count -1} {
+      # Add about one delay buffer for each step short of the middle
+      for {set count [expr {max(1, int(($middle - $lag) / $delay_step))}]} {$count > 0} {incr count -1} {
         set chain [dict get $chains $inst]
         set input [expr {[llength $chain] > 0 ? [[lindex $chain end] findITerm A] : [$buffer findITerm A]}]
         set delay [odb::dbInst_create $block $delay_master sram_clock_delay_$delays]
@@ -271,6 +277,28 @@ for {set round 1} {$round <= 12 && [llength $changed] > 0} {incr round} {
       }
     }
   }
+}
+
+# Size the clock buffer of each SRAM that is still outside its window, toward the middle
+foreach entry $srams {
+  lassign $entry inst pin registers
+  set lag [expr {[get_property $pin arrival_max_rise] - $registers}]
+  if {$lag <= $late && $lag >= $early} {
+    continue
+  }
+  set buffer [get_cells [[dict get $buffers $inst] getName]]
+  set best ""
+  set best_error 1e9
+  foreach master {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
+    replace_cell $buffer $master
+    set error [expr {abs([get_property $pin arrival_max_rise] - $registers - $middle)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  replace_cell $buffer $best
 }
 
 # Report each SRAM against its window
@@ -374,27 +402,14 @@ if {[info exists ::env(CTS_STOP_BEFORE_REPAIR)] && $::env(CTS_STOP_BEFORE_REPAIR
   exit
 }
 
-# Keep the input port buffers of the placement step. Setup repair would remove them, and the ECO would then have to
-# add them on the routed database, where their nets have no extracted parasitics.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr port_buffers
-    }
-  }
-}
-puts "cts_post: $port_buffers input port buffers kept through repair"
+# Repair setup at both corners, keeping every buffer. Buffer removal would take out the input port buffers of the
+# placement step, and the ECO would then have to add them on the routed database, where their nets have no extracted
+# parasitics.
+repair_timing_helper -setup -skip_buffer_removal
 
-# Repair setup at both corners, then hold with the HB delay cells allowed. The SRAM inputs need about 55 ps of hold
-# at every corner, which takes one delay cell where it takes two or three buffers. The delay cells are barred again
-# afterwards, since they are too weak for any other repair.
-repair_timing_helper -setup
+# Repair hold with the HB delay cells allowed. The SRAM inputs need about 55 ps of hold at every corner, which takes
+# one delay cell where it takes two or three buffers. The delay cells are barred again afterwards, since they are too
+# weak for any other repair.
 set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $delay_cells
 repair_timing_helper -hold

@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Count the input ports that meet logic directly. The placement step buffers them all and the tree step keeps those
-# buffers, so a port found here would get no buffer on extracted parasitics.
+# Count the input ports that meet logic directly. The placement step buffers them all and no later repair removes a
+# buffer, so a port found here would get no buffer on extracted parasitics.
 set direct_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -51,7 +51,7 @@ set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use $delay_cells
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 
