@@ -15,7 +15,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final eco views signoff timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture picture-routed picture-tree clean resume-signoff
+.PHONY: synth floorplan place cts route final eco views signoff stage-times timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture picture-routed picture-tree clean resume-signoff
 
 synth:
 	$(ORFS) synth
@@ -90,6 +90,7 @@ views:
 # and the project's own checks on the ECO result. Every step after the flow runs even when an earlier one fails, and
 # the target fails if any did.
 signoff: clean
+	rm -f $(STAGE_TIMES)
 	$(MAKE) resume-signoff
 
 # One ECO pass repairs on the extraction of the routed database. The placement and tree steps leave it no port buffers
@@ -97,17 +98,31 @@ signoff: clean
 SIGNOFF_VARIANT := $(ECO_VARIANT)
 SIGNOFF_RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(SIGNOFF_VARIANT)
 
-# Continue the same steps from the last stage that is up to date.
+# Continue the same steps from the last stage that is up to date. Each step's start goes into $(STAGE_TIMES), which
+# make stage-times reads.
+STAGE_TIMES := $(WORK_HOME)/stage_times.txt
+stamp = echo "$$(date -u +%Y-%m-%dT%H:%M:%SZ) $(1)" >> $(STAGE_TIMES)
+
 resume-signoff:
+	mkdir -p $(WORK_HOME)
+	$(call stamp,flow to GDS)
 	$(MAKE) final
 	status=0; \
+	$(call stamp,ECO); \
 	$(MAKE) eco || status=1; \
+	$(call stamp,views); \
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(call stamp,sign-off run); \
 	signoff run signoff/wse_engine.toml -D variant=$(SIGNOFF_VARIANT) || status=1; \
+	$(call stamp,own checks); \
 	$(MAKE) fanout vt clocks CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) scan-shift CHECK_INPUT=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xprop utilisation check-faults unit-test || status=1; \
+	$(call stamp,end); \
 	exit $$status
+
+stage-times:
+	python3 scripts/stage_times.py $(WORK_HOME)
 
 # Run through global placement and hold the result to the gate and to the floorplan targets.
 ci-flow:
