@@ -581,22 +581,34 @@ M5 and M6. At the SS corner the insertion delay must stay within 350 ps and
 the skew within 80 ps, counted over every sink with the SRAM clock pins
 included.
 
-Every clock gate is a strong SLVT ICG with a buffered subtree of its own, in
-clusters of up to 32 sinks within 80 µm, because a gate that drives its 32
-registers directly leaves clock-pin slews of up to 190 ps at TT against the
-60 ps limit. After the tree is built, each clock gate and each leaf buffer is
-sized so that its registers' arrivals stray least from the median arrival,
-among the sizes that keep their clock slew within 50 ps at SS. A branch that
-stays early at its weakest size gets up to four delay buffers in front.
+The tree builder stops at the clock gates, whose clock pins it balances as
+sinks. Below each gate the tree is kept as small as the clock slew allows,
+because the clock draws about a quarter of the block's power: a buffered
+subtree under every gate, as the tree builder makes it, cost 17.8 mW in
+release 1.0 (run 14). A gate drives its registers directly where they lie
+within a half-perimeter of 30 µm and number 32 at most. A group that is spread
+wider gets one LVT leaf buffer for each cluster of its registers, and so does a
+directly driven group whose clock edge would stay over 40 ps at SS even behind
+the strongest gate. The tree builder adds no balancing loads.
+
+After the tree is built, each clock gate and each leaf buffer is sized so that
+its registers' arrivals stray least from the median arrival, among the sizes
+that keep their clock slew within 50 ps at SS. Of the sizes within 3 ps of the
+best, the one that draws the least power is taken, LVT before SLVT. A group
+that stays early at its weakest size gets a delay buffer in front of its
+driver, in up to four rounds.
 
 The SRAM clock pins are left off the tree during CTS. Each SRAM then gets a
 clock buffer of its own beside its pin. The buffer is hung on the latest
 ungated tree net near it that sees the clock before the middle of the SRAM's
 window, which reaches from 20 ps ahead of its stage's flops to 5 ps behind
 them. Only nets within 60 µm are used, because a far net's long wire would
-make the SRAM late. Delay buffers in front of the SRAM's buffer bring it into
-the window. An SRAM that comes out late loses delay buffers or, if it has none,
-moves to an earlier net.
+make the SRAM late, and nets behind the balancing delay buffers are left out,
+because their weak drive would slow both the SRAM and the gates behind them.
+Delay buffers (about 15 ps each at SS) in front of the SRAM's buffer bring it
+into the window. An SRAM that comes out late loses delay buffers or, if it has
+none, moves to an earlier net. The buffer of an SRAM that is still outside is
+sized toward the middle.
 
 The SRAM hold time of 50 ps (estimate, typical-only model, the same at every
 corner) is then met with about one delay cell (``HB*xp67``) on each SRAM
