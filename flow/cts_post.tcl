@@ -402,10 +402,21 @@ if {[info exists ::env(CTS_STOP_BEFORE_REPAIR)] && $::env(CTS_STOP_BEFORE_REPAIR
   exit
 }
 
-# Repair setup at both corners, keeping every buffer. Buffer removal would take out the input port buffers of the
-# placement step, and the ECO would then have to add them on the routed database, where their nets have no extracted
-# parasitics.
-repair_timing_helper -setup -skip_buffer_removal
+# Hold each input port net as it is, so that every later repair leaves the port on its buffer from the placement step.
+# Hold repair would otherwise put delay cells between the port and its buffer, and the ECO would have to buffer the
+# port again on the routed database, where the new net has no extracted parasitics.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "cts_post: $port_nets input port nets held through repair"
+
+# Repair setup at both corners
+repair_timing_helper -setup
 
 # Repair hold with the HB delay cells allowed. The SRAM inputs need about 55 ps of hold at every corner, which takes
 # one delay cell where it takes two or three buffers. The delay cells are barred again afterwards, since they are too

@@ -23,12 +23,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair on the routed design
+# Repair on the routed design, with the flow's list of cells barred from repair
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 
-# Count the input ports that meet logic directly. The placement step buffers them all and no later repair removes a
-# buffer, so a port found here would get no buffer on extracted parasitics.
+# Count the input ports that meet anything but a buffer. The tree step holds every input port net on its buffer from
+# the placement step, so a port found here would get no buffer on extracted parasitics.
 set direct_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -46,12 +47,16 @@ if {$direct_ports > 0} {
   utl::warn FLW 731 "eco: $direct_ports input ports meet logic without a buffer"
 }
 
+# Repair slew, capacitance and fanout on the extracted parasitics. The setup repair at global route may remove a buffer
+# of a large fanout net, such as the scan enable's, and leave its loads over the slew limit.
+repair_design -verbose
+
 # Repair hold with the delay cells allowed, then setup
 set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use $delay_cells
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 
