@@ -31,3 +31,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 14,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 continued at 91177c2,detailed route,21.2,0,-4.7,,0,,,converged in 4 passes in 84.5 min (18880 1731 747 13 0 violations); 370481 um; figures from 6_report before the ECO
 14e,2026-12-21,23c6207 RTL; clean checkout of 85fcb58 continued at 91177c2 (first ECO pass; FLOW_VARIANT=base_eco),eco,15.1,0,-0.85,0,0,10800,57.8,signoff run FAIL on one hold endpoint at FF under a cloned clock driver (27 passed; record open); 84 port buffers; 8 clock drivers cloned; 106 hold buffers; 828 nets rerouted
 14ee,2026-12-21,23c6207 RTL; second ECO pass of b761059 on run 14's first (FLOW_VARIANT=base_eco_eco),eco,15.1,0,3.7,0,0,10800,57.8,signoff run --record SIGNOFF PASS (30 passed) from f76359a; 5 hold buffers; 17 nets rerouted; release run from 1ac2ef3
+15,2026-12-21,23c6207 RTL; run 14 placement; flow snapshot of f918130 (tree stops at the gates; clustered leaves),cts,-11.8,-13.9,-11.0,,,,,594 leaf buffers and 399 delay buffers in place of 2094 subtree buffers and 1093 loads; clock trees and gates 12.2 mW against 24.3 at TT (placement parasitics); 4794 delay cells; 17.2 min
+15,2026-12-21,23c6207 RTL; run 14 placement; flow snapshot of f918130,global route,0.9,0,,0,,,,463310 um; 726 hold buffers; cells 66.6 mW against run 14's 78.7 at TT (placement parasitics); 44 SE pins over the slew limit; 21.3 min
+15b,2026-12-21,23c6207 RTL; run 14 placement; 8117705 (input port nets held through repair),cts,-11.8,-13.9,-11.0,,,,,every input port on its buffer; 4794 delay cells; 4 threads

@@ -1,0 +1,117 @@
+====================================================
+Run 15: clock tree below the gates rebuilt for power
+====================================================
+
+Release 1.0 drew 99.9 mW on the bench workload at TT, and 24.0 mW of it went to the clock trees and gates (record
+"Run 14: power split on the bench workload, TT"). The tree builder had built a subtree under each of the 454 clock
+gates: 2,094 buffers, 1,560 of them BUFx12 SLVT, drew 17.8 mW, mostly as the buffers' own internal power. A typical
+gate drove one root and four leaves of about eight registers each, and 1,093 balancing loads hung on the leaves.
+Yet the gates' register groups are compact. On run 14's placement the median group of 32 registers spans 14.3 by
+7.8 um (half-perimeter 23 um, 47 um at the 90th percentile).
+
+Run 15 is a trial of the reworked tree step on run 14's placement (same RTL 23c6207, same outline and placement
+database), from a snapshot of the flow at f918130 with the ECO of 8117705, in a folder of its own on 8 threads.
+
+Change
+======
+
+- The tree builder stops at the gates (the gated nets are no longer in ``-clk_nets``) and adds no balancing loads
+  (``-dont_use_dummy_load``).
+- ``flow/cts_leaves.tcl`` lets a gate drive its registers directly where they lie within a half-perimeter of 30 um
+  and number 32 at most. A wider group gets one BUFx4 LVT leaf buffer per cluster, found by halving the group
+  along its longer side. A directly driven group whose clock edge stays over 40 ps at SS even behind ICGx8DC is
+  split the same way. On run 14's placement 137 gates got 396 leaves at first, and 64 of the rest were split
+  again, so 594 leaf buffers in all, and 253 gates drive their registers directly.
+- ``flow/cts_balance.tcl`` sizes the gates before their leaves and takes, of the sizes within 3 ps of the best
+  arrival error, the first in order of rising power (LVT before SLVT). It adds the delay buffers for early groups
+  in rounds with one parasitics estimate a round.
+- The SRAM clock step leaves out the nets behind the balancing delay buffers, uses BUFx2 SLVT delay buffers and
+  sizes the SRAM buffer toward the middle of its window.
+
+Two first attempts failed and are not in the flow. With the old balancing loop, which estimated the parasitics
+after every delay buffer, the sizing step had not ended after 30 minutes and was stopped. Sizing the leaves before
+their gates then left registers up to 486 ps late, because a gate sized down after its leaves had been delayed
+pushed the whole group back (``gated_leaf_65`` behind an ICGx1 LVT). The SRAM step of release 1.0 left three
+SRAMs outside their window on the new tree (-25.9, +6.3 and +17.5 ps), because it hung two of them on nets behind
+weak BUFx2 RVT delay buffers and each of its delay buffers moved an SRAM by about 30 ps, more than the 25 ps
+window.
+
+Tree step and global route
+==========================
+
+The power below is the timer's ``report_power`` at TT with the TT Liberty files, placement parasitics and run 14's
+bench activity, annotated by pin name (the sign-off's ``activity.tcl``). New clock nets take their activity from
+their gate. Run 14's tree-step and global-route databases were measured the same way, so the columns compare;
+the sign-off's own figure for run 14 was 78.9 mW before the 21.0 mW that the specification adds for the SRAMs. The
+arrival and slew figures come from the same script at SS and TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 15
+   * - cells, all (TT, tree step)
+     - 78.6 mW
+     - 66.5 mW
+   * - clock trees and gates (TT, tree step)
+     - 24.3 mW
+     - 12.2 mW
+   * - cells, all (TT, global route)
+     - 78.7 mW
+     - 66.6 mW
+   * - clock trees and gates (TT, global route)
+     - 24.3 mW
+     - 12.1 mW
+   * - clock cells below the gates
+     - 2,094 buffers, 1,093 loads
+     - 594 leaf buffers
+   * - balancing delay buffers (BUFx2 RVT)
+     - 75
+     - 399
+   * - core_clk register arrivals at SS, tree step
+     - 302.2 to 374.9 ps (72.7)
+     - 293.3 to 361.2 ps (67.9)
+   * - register clock-pin slew at TT, worst
+     - 57.4 ps
+     - 51.1 ps
+   * - SRAM clocks against their stage's registers
+     - -18.6 to +4.7 ps
+     - -10.4 to +4.1 ps
+   * - delay cells from the tree step's hold repair
+     - 4,533
+     - 4,794
+   * - setup, hold before global route
+     - -17.8 ps, -3.9 ps
+     - -11.8 ps, -11.0 ps
+   * - tree step time (8 threads)
+     - 49.9 min
+     - 17.2 min
+   * - global route: overflow, wire
+     - 0, 479,130 um
+     - 0, 463,310 um
+   * - global route: setup after repair, hold buffers
+     - +8.3 ps, 655
+     - +0.9 ps, 726
+   * - global route time
+     - 26.6 min
+     - 21.3 min
+
+The arrival figures are placement estimates and read higher than the extracted ones: run 14's sign-off gave
+337.0 ps of insertion and 69.6 ps of skew where this script gave 374.9 and 72.7 ps.
+
+Global route left 44 scan-enable (SE) pins of stage 2 over the 320 ps slew limit at up to 357 ps, because its
+setup repair removed the buffer ``place3618``, which had carried 29 of the 75 loads of ``place3619``. Run 14 kept
+that buffer. The ECO now runs ``repair_design`` on the extracted parasitics before its hold repair (8117705).
+
+In both runs the tree step's hold repair put an HB4xp67 delay cell between 82 input ports and their buffers from
+the placement step. The ECO of release 1.0 took those ports for unbuffered and added 84 port buffers on the routed
+database, which was the reason for its second pass. From 8117705 on, the tree step holds the 119 input port nets
+(dont_touch) through repair. A tree step with that change on the same placement (run 15b, 4 threads) kept every
+input port on its buffer, with the same 4,794 delay cells and the same slack. Run 15 itself ran before that change,
+so its ECO only counts the 82 ports.
+
+Detailed route, ECO and sign-off
+================================
+
+Not yet run to the end when this record was written.

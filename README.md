@@ -14,13 +14,25 @@ and M9 are left out, because their straps cover more than half of the die.
 
 ## Status
 
-Release 1.0 is commit 1ac2ef3, and the block is **signed off**: `signoff run signoff/wse_engine.toml --release`
+Release 1.0 is commit 1ac2ef3 (tag v1.0), and it is **signed off**: `signoff run signoff/wse_engine.toml --release`
 from a clean checkout of 1ac2ef3 gave SIGNOFF PASS, 31 checks passed, with frozen, antenna and levels not applicable
 (`runs/14_signoff_release.txt`). It judged run 14, which is `make signoff` in a clean checkout of 85fcb58,
 continued with `make resume-signoff` at 91177c2 and with the second ECO pass that b761059 adds. The commits in
-between change no input of the stages that ran before them (`runs/14_release.rst`). The figures below come from
-that run. Later commits change only records, documents and script comments. `signoff` is the sign-off tool that this project needs,
-and only its SIGNOFF PASS signs the block off.
+between change no input of the stages that ran before them (`runs/14_release.rst`). `signoff` is the sign-off tool
+that this project needs, and only its SIGNOFF PASS signs the block off.
+
+Release 1.1 is in progress, and the current commit is **not signed off**. It keeps release 1.0's RTL, outline,
+limits and pin plan, and rebuilds the clock tree below the clock gates for power, with the goal of at most 90.0 mW on
+the bench workload at TT (a `[[goal]]` on `power_mw` in `signoff/wse_engine.toml`). Release 1.0 drew 99.9 mW, 24.0
+mW of it in the clock trees and gates and 17.8 mW in the buffered subtrees under the gates (`runs/14_power_split.rst`).
+From commit cb00333 on, the tree builder stops at the gates, a gate drives its registers directly or through one LVT
+leaf buffer per cluster, and the flow runs one ECO pass. Trial run 15, on run 14's placement with commits cb00333 to
+f918130, drew 66.6 mW in the cells against run 14's 78.7 mW at global route, measured the same way, which puts the
+block at about 87.8 mW; the tree step took 17 minutes against 50 (`runs/15_clock_power.rst`). `signoff/pending`
+lists the power goal, and the committed views and `runs/signoff.csv`, which hold release 1.0's figures until release
+1.1 is built with one `make signoff`.
+
+The figures below are those of release 1.0 (run 14).
 
 The RTL is frozen at commit 23c6207: from there on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. The die is 242.352 x 151.470 um (1.6000:1, 36,709 um2 against the frozen
@@ -39,7 +51,7 @@ Closed in run 14, each judged by the sign-off run:
 - the hand-off views, committed in `views/` and held to the rebuilt ones by sign-off;
 - the record of the main figures in `runs/signoff.csv`.
 
-Open: no sign-off item is pending, so `signoff/pending` is gone. The margins are thin in two places, the register
+Open in release 1.0: no sign-off item was pending. The margins are thin in two places, the register
 clock-pin slew (0.3 ps under the limit at TT) and hold (+3.7 ps at FF), and every figure that passes through an SRAM pin rests on its typical-only
 timing view (integration notes, section Estimates). The detailed route needs up to 28 GB, so only one runs at a
 time on a 47 GB machine.
@@ -93,11 +105,14 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make test` | the reference-model, SRAM-model and stage tests |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, results in `build/flow/results/asap7/wse_engine/base` |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
-| `make eco` | timing repair on the routed database, rerouted, in `FLOW_VARIANT=base_eco` (`make signoff` runs it a second time, into `base_eco_eco`) |
-| `make signoff` | a clean rebuild to GDS, two ECO passes and the views, then `signoff run` on the second ECO result and the project's own checks |
+| `make eco` | slew, hold and setup repair on the extracted routed database, rerouted, in `FLOW_VARIANT=base_eco` |
+| `make signoff` | a clean rebuild to GDS, one ECO pass and the views, then `signoff run` on the ECO result and the project's own checks, with the start of each step in `build/flow/stage_times.txt` |
 | `make resume-signoff` | the same steps without the clean, from the last stage that is up to date |
+| `make stage-times` | the time of each flow step from its log and of each `make signoff` step from its stamps |
+| `make power-split` | the sign-off run's per-instance power split into groups (clock tree by level, gates, registers, SRAMs, leakage by Vt) |
 | `make latency-table` | the cascade latency at every ACTIVE_S with STAGES = 2, 3 and 4 on the RTL (about four minutes, not in CI) |
 | `make picture-routed` | the routed layout picture without fill (cells, SRAMs, routing and straps on M5 to M7) |
+| `make picture-tree` | the core_clk tree picture, its buffers, inverters and gates coloured by level (`runs/14_tree.png` for release 1.0) |
 | `make check-floorplan`, `make fanout`, `make vt`, `make utilisation`, `make xprop`, `make scan-shift` | the project's own checks on the latest database |
 | `signoff run signoff/wse_engine.toml` | the full sign-off run |
 
