@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Power split, table part.
-
-Splits a per-instance power table (the sign-off command's power/instances.tsv) into groups, with the facts that
-scripts/power_split.tcl wrote from the database: the clock trees by level, by cell and by origin, the clock gates,
-the registers and the power drawn through their clock pins, the SRAMs, the delay and hold cells, the combinational
-cells and the leakage by threshold voltage. Writes split.tsv (one line per figure, for comparing runs) and split.rst
-(the tables for a run record) to the output folder, and fails on a missing input, a line it cannot read, an
-instance that the database does not hold, or totals that do not add up.
-
-Usage: power_split.py TABLE FACTS_DIR [--sram-mw 3.5]
-"""
+"""Power split, table part"""
 
 import argparse
 import json

@@ -1,15 +1,7 @@
 # Power split, database part
-#
-# Writes the facts that scripts/power_split.py needs to split a per-instance power table into groups: the place
-# of every instance in the clock trees, the register clock pins and the clock nets. The database is POWER_ODB. The
-# Liberty list, the SPEF and the activity file are those of the script that computed the table (power.tcl beside
-# POWER_TABLE), read the same way, so that the recomputed figures are the table's. Output goes to POWER_OUT:
-#   cells.tsv        every instance: master, kind, clock, tree level, above or below the gates, its gate, fanout
-#   registers.tsv    every register clock pin: capacitance, toggle rate of its net, and the register's power as
-#                    computed here, once with the workload activity and once with only the clock toggling
-#   clock_nets.tsv   every clock net: driver, toggle rate, wire capacitance and pin capacitance by kind of load
+
 # Levels count from the clock port: level 1 is the first cell below it, and every buffer, inverter and clock gate
-# adds one. POWER_CLOCKS names the clock ports to walk (default core_clk axi_clk).
+# adds one.
 
 proc split_abort {message} {
   puts "power_split: $message"

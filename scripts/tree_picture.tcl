@@ -1,23 +1,7 @@
 # Clock tree picture
-#
-# Draws the core_clk tree of the database TREE_ODB into PICTURE: every buffer, inverter and clock gate of the tree,
-# coloured by its level, with the die, core and SRAM outlines and a legend in a margin east of the die. Routing, power
-# straps, fill and all other cells are hidden. The levels are those of scripts/power_split.tcl, found by the same
-# walk: from the clock port through buffers and inverters (cells with one signal input and one output) and through
-# the clock input (CLK) of the clock gates (ICG* cells, GCLK out). Level 1 is the first cell below the port, and every
-# buffer, inverter and gate adds one. Registers and SRAMs end the walk and are not coloured. TREE_CLOCK names the
-# clock port (default core_clk), PICTURE_WIDTH the width in pixels (default 2400).
-#
-# The viewer has eight highlight groups, so eight colours; with more levels than that, the deepest levels share the
-# last colour, and the legend says so. It draws a highlighted cell in its group's colour at half strength over the
-# black background; make picture-tree doubles the brightness and keeps only the named colours, so that the final
-# picture shows them at full strength. The legend goes to stdout in lines that start with "legend:", which
-# make picture-tree copies into a text file beside the picture.
-#
-# Exits with a non-zero status (1 without the GUI; with the GUI, whose exit command drops the status, by ending its
-# own process with SIGTERM, status 143) if the database is missing, the port is not found, the tree is empty or any
-# other step fails.
 
+# Stop with a failing status. Under the GUI the exit command drops the status, so the process ends itself with
+# SIGTERM (status 143) instead.
 proc tree_abort {message} {
   puts "tree_picture: $message"
   puts "tree_picture: FAIL"
