@@ -108,7 +108,8 @@ In both runs the tree step's hold repair put an HB4xp67 delay cell between 82 in
 the placement step. The ECO of release 1.0 took those ports for unbuffered and added 84 port buffers on the routed
 database, which was the reason for its second pass. From 8117705 on, the tree step holds the 119 input port nets
 (dont_touch) through repair. A tree step with that change on the same placement (run 15b, 4 threads) kept every
-input port on its buffer, with the same 4,794 delay cells and the same slack. Run 15 itself ran before that change,
+input port on its buffer, with the same 4,794 delay cells and the same slack, and its global route ended at +0.1 ps
+of setup with 724 hold buffers, no overflow and the same 44 SE slew misses. Run 15 itself ran before that change,
 so its ECO only counts the 82 ports.
 
 Detailed route, ECO and sign-off
