@@ -115,4 +115,8 @@ so its ECO only counts the 82 ports.
 Detailed route, ECO and sign-off
 ================================
 
-Not yet run to the end when this record was written.
+Detailed route converged in six passes (18,223, 1,657, 807, 19, 6 and 0 violations) in 77.1 minutes on 8 threads,
+with 357,853 um of wire (run 14: four passes in 84.5 minutes of routing, 99.3 minutes for the step, 370,481 um).
+On the extraction of the routed database the ECO found setup at +25.1 ps and hold at +2.0 ps, repaired two slew
+misses (``repair_design``), seven hold endpoints with seven buffers, and rerouted 42 nets. It warned about the 82
+input ports on delay cells, as expected for a tree step without the port hold.

@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 15,2026-12-21,23c6207 RTL; run 14 placement; flow snapshot of f918130,global route,0.9,0,,0,,,,463310 um; 726 hold buffers; cells 66.6 mW against run 14's 78.7 at TT (placement parasitics); 44 SE pins over the slew limit; 21.3 min
 15b,2026-12-21,23c6207 RTL; run 14 placement; 8117705 (input port nets held through repair),cts,-11.8,-13.9,-11.0,,,,,every input port on its buffer; 4794 delay cells; 4 threads
 15b,2026-12-21,23c6207 RTL; run 14 placement; 8117705,global route,0.1,0,,0,,,,463313 um; 724 hold buffers; 44 SE pins over the slew limit as in run 15; 4 threads beside run 15's detailed route (29.5 min)
+15,2026-12-21,23c6207 RTL; run 14 placement; flow snapshot of f918130,detailed route,25.1,0,2.0,,0,,,converged in 6 passes in 77.1 min (18223 1657 807 19 6 0 violations); 357853 um; slack from the ECO's extraction before repair
