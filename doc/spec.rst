@@ -588,12 +588,12 @@ subtree under every gate, as the tree builder makes it, cost 17.8 mW in
 release 1.0 (run 14). A gate drives its registers directly where they lie
 within a half-perimeter of 30 µm and number 32 at most. A group that is spread
 wider gets one LVT leaf buffer for each cluster of its registers, and so does a
-directly driven group whose clock edge would stay over 40 ps at SS even behind
+directly driven group whose clock edge would stay over 35 ps at SS even behind
 the strongest gate. The tree builder adds no balancing loads.
 
 After the tree is built, each clock gate and each leaf buffer is sized so that
 its registers' arrivals stray least from the median arrival, among the sizes
-that keep their clock slew within 50 ps at SS. Of the sizes within 3 ps of the
+that keep their clock slew within 45 ps at SS. Of the sizes within 3 ps of the
 best, the one that draws the least power is taken, LVT before SLVT. A group
 that stays early at its weakest size gets a delay buffer in front of its
 driver, in up to four rounds.

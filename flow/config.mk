@@ -69,7 +69,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_LEAF_SINKS ?= 32
 export CTS_LEAF_SPAN ?= 30
-export CTS_LEAF_SLEW ?= 40
+export CTS_LEAF_SLEW ?= 35
 export FLOW_SDC = $(DESIGN_HOME)/flow/flow.sdc
 
 # The scan restitch takes the nearest clock driver within 10 ps of the latest one left, which keeps the chains short

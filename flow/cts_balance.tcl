@@ -30,7 +30,7 @@ proc size_to_target {inst pins masters target} {
       set fallback_slew $slew
     }
     set error [expr {max($high - $target, $target - $low)}]
-    if {$slew <= 50.0} {
+    if {$slew <= 45.0} {
       lappend errors $master $error
       set best_error [expr {min($best_error, $error)}]
     }
@@ -193,7 +193,7 @@ set drivers [concat $gate_drivers $drivers]
 puts "cts_balance: sizing [llength $gate_drivers] clock gates and $buffers leaf buffers"
 
 # Size each core_clk driver that ends a branch so that its registers stray least from the median arrival, because
-# the gates and leaves leave the groups up to about 100 ps apart. Sizes that give a clock slew over 50 ps at SS are
+# the gates and leaves leave the groups up to about 100 ps apart. Sizes that give a clock slew over 45 ps at SS are
 # passed over. The groups whose registers stay more than 15 ps early then get a delay buffer in front of their driver,
 # all in one round, and are sized again, for up to four rounds.
 set delays 0
