@@ -120,3 +120,70 @@ with 357,853 um of wire (run 14: four passes in 84.5 minutes of routing, 99.3 mi
 On the extraction of the routed database the ECO found setup at +25.1 ps and hold at +2.0 ps, repaired two slew
 misses (``repair_design``), seven hold endpoints with seven buffers, and rerouted 42 nets. It warned about the 82
 input ports on delay cells, as expected for a tree step without the port hold.
+
+The ECO step took 60.8 minutes (repair, detailed route of the touched nets over the whole die in four passes, final
+report and GDS), the views 6.6 minutes.
+
+The sign-off run on the ECO result (``runs/15_signoff.txt``) gave SIGNOFF FAIL, 24 checks passed. Power on the bench
+workload at TT is 87.6 mW, 12.3% under release 1.0 and within the 90.0 mW goal. The misses:
+
+- clocks: register clock-pin slew 61.3 ps at TT on 10 pins of one ``u_stream_in`` group, against 60 ps;
+- slack: hold -0.56 ps at SS on ``scan_in[3]`` into a scan input, after the ECO had repaired hold to its 5 ps
+  margin on its own extraction;
+- drc: one V1.S.2 via corner spacing at (108.65, 78.67) um, which the router did not report;
+- goals: the power row of ``signoff/pending`` with nothing failing under it;
+- rebuilt and record: the committed views and ``runs/signoff.csv`` of release 1.0, as listed in ``signoff/pending``.
+
+``electrical`` passed with the 82 input ports on delay cells, so sign-off counts a delay cell at a port as its
+buffer. af11bff answers the slew and hold misses for the next build: the sizing keeps the clock slew within 45 ps at
+SS (was 50), a directly driven group is split above 35 ps (was 40), and the ECO repairs hold to 10 ps. The via
+spacing fault has no cause found in the flow and was not repaired here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14 (release 1.0)
+     - run 15
+   * - power on the bench workload, TT
+     - 99.9 mW
+     - 87.6 mW
+   * - clock trees and gates (sign-off's clock group)
+     - 24.0 mW
+     - 11.7 mW
+   * - setup slack, SS / TT / FF (func)
+     - +15.1 / +99.8 / +131.4 ps
+     - +37.8 / +110.1 / +140.5 ps
+   * - hold slack, worst
+     - +3.7 ps
+     - -0.56 ps (SS)
+   * - register clock-pin slew, TT
+     - 59.7 ps
+     - 61.3 ps
+   * - core_clk insertion, skew at SS (``make clocks``)
+     - 337.0 ps, 69.6 ps
+     - 319.2 ps, 68.0 ps
+   * - axi_clk insertion, skew at SS
+     - 316.9 ps, 6.8 ps
+     - 344.2 ps, 50.6 ps
+   * - crossing skew at SS
+     - 36.8 ps
+     - 70.2 ps
+   * - static IR drop, worst rail
+     - 1.84%
+     - 2.02%
+   * - SLVT share
+     - 10.70%
+     - 6.23%
+   * - placed cells, final utilisation
+     - 64,308, 57.8%
+     - 62,182, 56.9%
+   * - routed wire
+     - 370,908 um
+     - 357,877 um
+
+The own checks ``make fanout`` (25 sinks at most), ``make vt`` and ``make clocks`` passed. The crossing skew nearly
+doubled and the axi_clk skew rose, because the register groups of the AXI side now hang on gates without subtrees;
+both stay within 80 ps. Not run on this build: the power split by group and the tree picture, which come with the
+release build.
+
