@@ -183,7 +183,6 @@ spacing fault has no cause found in the flow and was not repaired here.
      - 357,877 um
 
 The own checks ``make fanout`` (25 sinks at most), ``make vt`` and ``make clocks`` passed. The crossing skew nearly
-doubled and the axi_clk skew rose, because the register groups of the AXI side now hang on gates without subtrees;
-both stay within 80 ps. Not run on this build: the power split by group and the tree picture, which come with the
+doubled and the axi_clk skew rose from 6.8 to 50.6 ps. Both stay within 80 ps, and the cause was not traced. Not run on this build: the power split by group and the tree picture, which come with the
 release build.
 

@@ -26,11 +26,16 @@ limits and pin plan, and rebuilds the clock tree below the clock gates for power
 the bench workload at TT (a `[[goal]]` on `power_mw` in `signoff/wse_engine.toml`). Release 1.0 drew 99.9 mW, 24.0
 mW of it in the clock trees and gates and 17.8 mW in the buffered subtrees under the gates (`runs/14_power_split.rst`).
 From commit cb00333 on, the tree builder stops at the gates, a gate drives its registers directly or through one LVT
-leaf buffer per cluster, and the flow runs one ECO pass. Trial run 15, on run 14's placement with commits cb00333 to
-f918130, drew 66.6 mW in the cells against run 14's 78.7 mW at global route, measured the same way, which puts the
-block at about 87.8 mW; the tree step took 17 minutes against 50 (`runs/15_clock_power.rst`). `signoff/pending`
-lists the power goal, and the committed views and `runs/signoff.csv`, which hold release 1.0's figures until release
-1.1 is built with one `make signoff`.
+leaf buffer per cluster, the input port nets are held through repair, and the flow runs one ECO pass.
+
+Trial run 15 took that flow (f918130, with the ECO of 8117705) from run 14's placement to sign-off
+(`runs/15_clock_power.rst`, `runs/15_signoff.txt`). It drew **87.6 mW**, 12.3% under release 1.0, with setup
++37.8 ps at SS, core_clk insertion 319.2 ps and skew 68.0 ps. The tree step took 17 minutes against 50, and the
+detailed route 77 against 99. Its sign-off run failed on three items besides the expected ones: the register
+clock-pin slew (61.3 ps at TT against 60), hold (-0.56 ps at SS on one scan_in path) and one via spacing fault
+(V1.S.2). Commit af11bff tightens the tree step's slew bounds and the ECO's hold margin for the next build; the via
+fault is open. `signoff/pending` lists the committed views and `runs/signoff.csv`, which hold release 1.0's figures
+until release 1.1 is built with one `make signoff`.
 
 The figures below are those of release 1.0 (run 14).
 
