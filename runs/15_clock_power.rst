@@ -183,6 +183,9 @@ spacing fault has no cause found in the flow and was not repaired here.
      - 357,877 um
 
 The own checks ``make fanout`` (25 sinks at most), ``make vt`` and ``make clocks`` passed. The crossing skew nearly
-doubled and the axi_clk skew rose from 6.8 to 50.6 ps. Both stay within 80 ps, and the cause was not traced. Not run on this build: the power split by group and the tree picture, which come with the
-release build.
+doubled and the axi_clk skew rose from 6.8 to 50.6 ps. Both stay within 80 ps, and the cause was not traced. ``make power-split`` on this sign-off run (``runs/15_power_split.txt``) puts 4.2 mW in the tree above the gates,
+3.3 mW in the 813 cells below them (594 leaves and the delay buffers behind the gates), 4.2 mW in the gates and none
+in balancing loads, against 4.0, 17.8, 1.8 and 0.4 mW in run 14. The gates now carry the register clock pins of
+the directly driven groups, so their own power rose. ``runs/15_tree.png`` shows the tree by level beside run 14's
+``runs/14_tree.png``: 1,585 cells in 8 levels against 3,827 in 10.
 
