@@ -35,7 +35,8 @@ detailed route 77 against 99. Its sign-off run failed on three items besides the
 clock-pin slew (61.3 ps at TT against 60), hold (-0.56 ps at SS on one scan_in path) and one via spacing fault
 (V1.S.2). Commit af11bff tightens the tree step's slew bounds and the ECO's hold margin for the next build, and no run
 has tried it yet; the via fault is open. No `make signoff` of a clean checkout has run since release 1.0. From run
-15's step times it should take about four hours, against 5 h 51 min for release 1.0. `signoff/pending` lists the committed views and `runs/signoff.csv`, which hold release 1.0's figures
+15's step times it should take about four hours, against 5 h 51 min for release 1.0. CI (`.ci/run` in a clean
+clone with an empty HOME) passed at 03041e5 in 1,136 s. `signoff/pending` lists the committed views and `runs/signoff.csv`, which hold release 1.0's figures
 until release 1.1 is built with one `make signoff`.
 
 The figures below are those of release 1.0 (run 14).
