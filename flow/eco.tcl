@@ -17,6 +17,12 @@ puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Find the routed V1 cuts that stand corner to corner with a cell's own (flow/eco_v1_corner.tcl)
+source $::env(DESIGN_HOME)/flow/eco_v1_corner.tcl
+set v1_corners [v1c_find $block 0.023]
+v1c_report $v1_corners
+puts "eco: [llength $v1_corners] V1 corners before the ECO"
+
 # Note the placement, so that the nets of new, moved and resized cells can be rerouted
 set before {}
 foreach inst [$block getInsts] {
@@ -57,6 +63,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin 0 -verbose
+puts "eco: [v1c_move $block $v1_corners] cells moved by one site for V1 corners"
 detailed_placement
 check_placement -verbose
 
@@ -84,6 +91,13 @@ global_route -end_incremental
 
 # Route the changed nets, then fill and connect the supplies
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set v1_corners [v1c_find $block 0.023]
+v1c_report $v1_corners
+if {[llength $v1_corners] > 0} {
+  utl::warn FLW 732 "eco: [llength $v1_corners] V1 corners remain after the ECO's detailed route"
+} else {
+  puts "eco: no V1 corners after the ECO's detailed route"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

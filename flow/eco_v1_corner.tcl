@@ -1,0 +1,182 @@
+# Routed V1 cuts corner to corner with a cell's own V1, for the timing ECO (flow/eco.tcl)
+#
+# Some cells carry V1 cuts and M2 bars of their own in their pins and obstructions (the ICG family among those that
+# the tree step uses). The detailed router does not model the deck's corner-to-corner spacing between two V1 cuts
+# (V1.S.2, 23 nm), and it can reach such a cell's pin on M1 with a via whose cut stands diagonally within 23 nm of
+# the cell's own cut. Run 15 had four such places, all on clock gate clock pins, each gate on an odd placement site.
+# These procedures find them on a routed database and move each cell by one site, so that the ECO reroutes its nets
+# with other pin accesses. This is a repair step of the flow, not a rule check: the sign-off command's DRC judges
+# the result.
+
+# The V1 rectangles of a master, in its own coordinates, from its pins and obstructions
+proc v1c_master_boxes {master} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  foreach shape [$master getObstructions] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+# A master rectangle placed with an instance's location and orientation
+proc v1c_place {inst box} {
+  lassign $box x1 y1 x2 y2
+  set bbox [$inst getBBox]
+  set x0 [$bbox xMin]
+  set y0 [$bbox yMin]
+  set w [expr {[$bbox xMax] - $x0}]
+  set h [expr {[$bbox yMax] - $y0}]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]] }
+    MX { return [list [expr {$x0 + $x1}] [expr {$y0 + $h - $y2}] [expr {$x0 + $x2}] [expr {$y0 + $h - $y1}]] }
+    MY { return [list [expr {$x0 + $w - $x2}] [expr {$y0 + $y1}] [expr {$x0 + $w - $x1}] [expr {$y0 + $y2}]] }
+    R180 { return [list [expr {$x0 + $w - $x2}] [expr {$y0 + $h - $y2}] [expr {$x0 + $w - $x1}] [expr {$y0 + $h - $y1}]] }
+    default { error "eco: orientation [$inst getOrient] of [$inst getName] is not handled" }
+  }
+}
+
+# True when two rectangles share no extent on either axis and their nearest corners lie closer than limit
+proc v1c_corner_close {a b limit} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  if {($ax2 > $bx1 && $bx2 > $ax1) || ($ay2 > $by1 && $by2 > $ay1)} {
+    return 0
+  }
+  set dx [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+  set dy [expr {max($by1 - $ay2, $ay1 - $by2)}]
+  return [expr {hypot($dx, $dy) < $limit}]
+}
+
+# The V1 cuts of a net's routed wire
+proc v1c_net_cuts {net} {
+  set cuts {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $cuts
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+    } else {
+      continue
+    }
+    lassign [$decoder getPoint] px py
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+        lappend cuts [list [expr {$px + [$box xMin]}] [expr {$py + [$box yMin]}] \
+          [expr {$px + [$box xMax]}] [expr {$py + [$box yMax]}]]
+      }
+    }
+  }
+  $decoder -delete
+  return $cuts
+}
+
+# Each place where a routed V1 cut of a cell's own nets stands corner to corner with one of the cell's V1 cuts:
+# a list of {instance net cut cell_cut}, coordinates in database units
+proc v1c_find {block limit_um} {
+  set limit [ord::microns_to_dbu $limit_um]
+  set found {}
+  set masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {![dict exists $masters $name]} {
+      dict set masters $name [v1c_master_boxes $master]
+    }
+    set boxes [dict get $masters $name]
+    if {$boxes eq {}} {
+      continue
+    }
+    set placed {}
+    foreach box $boxes {
+      lappend placed [v1c_place $inst $box]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach cut [v1c_net_cuts $net] {
+        foreach box $placed {
+          if {[v1c_corner_close $cut $box $limit]} {
+            lappend found [list $inst $net $cut $box]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc v1c_report {found} {
+  foreach item $found {
+    lassign $item inst net cut box
+    set where [lmap v [lrange $cut 0 1] {format %.3f [ord::dbu_to_microns $v]}]
+    puts "eco: V1 corner at ($where) um: net [$net getName], cell [$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+
+# Move each instance of the found places by one site, to the side whose site is free if either is. The flow's
+# detailed_placement then legalises, and the ECO reroutes the nets of every moved cell.
+proc v1c_move {block found} {
+  set insts {}
+  foreach item $found {
+    set inst [lindex $item 0]
+    dict set insts [$inst getName] $inst
+  }
+  dict for {name inst} $insts {
+    set bbox [$inst getBBox]
+    set site [[[$inst getMaster] getSite] getWidth]
+    set x1 [$bbox xMin]
+    set x2 [$bbox xMax]
+    set y1 [$bbox yMin]
+    set y2 [$bbox yMax]
+    set free_left 1
+    set free_right 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$obox yMax] <= $y1 || [$obox yMin] >= $y2} {
+        continue
+      }
+      if {[$obox xMax] > $x1 - $site && [$obox xMin] < $x1} {
+        set free_left 0
+      }
+      if {[$obox xMin] < $x2 + $site && [$obox xMax] > $x2} {
+        set free_right 0
+      }
+    }
+    set step [expr {($free_left && !$free_right) ? -$site : $site}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+    puts "eco: moved $name by [format %.3f [ord::dbu_to_microns $step]] um for a V1 corner\
+      (free left $free_left, free right $free_right)"
+  }
+  return [dict size $insts]
+}
