@@ -63,8 +63,25 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin 0 -verbose
-puts "eco: [v1c_move $block $v1_corners] cells moved by one site for V1 corners"
+puts "eco: [v1c_move $block $v1_corners] cells moved for V1 corners"
+
+# Legalise the new and resized cells only: every other cell is locked, so that it keeps its place and its wires.
+# Release 1.1's first build legalised all cells here, moved many neighbours of the 141 new hold buffers, rerouted 850
+# nets, and its incremental global route stopped on congestion (GRT-0116).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked during legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Destroy the wires of every signal net whose pins were added, moved or resized
@@ -87,7 +104,12 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
+
+# The incremental global route counts the wires that are already routed. In release 1.1's first build it stopped on
+# one gcell edge of M2 over capacity by one track (GRT-0116) with 394 nets to reroute. The detailed route resolves such
+# local overflow, so the ECO goes on with a warning (GRT-0115) and the sign-off command's routing and DRC checks judge
+# the result.
+global_route -end_incremental -allow_congestion -verbose
 
 # Route the changed nets, then fill and connect the supplies
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1

@@ -4,8 +4,8 @@
 # the tree step uses). The detailed router does not model the deck's corner-to-corner spacing between two V1 cuts
 # (V1.S.2, 23 nm), and it can reach such a cell's pin on M1 with a via whose cut stands diagonally within 23 nm of
 # the cell's own cut. Run 15 had four such places, all on clock gate clock pins, each gate on an odd placement site.
-# These procedures find them on a routed database and move each cell by one site, so that the ECO reroutes its nets
-# with other pin accesses. This is a repair step of the flow, not a rule check: the sign-off command's DRC judges
+# These procedures find them on a routed database and move each such cell to a free spot an odd number of sites
+# away, so that the ECO reroutes its nets with other pin accesses. This is a repair step of the flow, not a rule check: the sign-off command's DRC judges
 # the result.
 
 # The V1 rectangles of a master, in its own coordinates, from its pins and obstructions
@@ -140,43 +140,65 @@ proc v1c_report {found} {
   }
 }
 
-# Move each instance of the found places by one site, to the side whose site is free if either is. The flow's
-# detailed_placement then legalises, and the ECO reroutes the nets of every moved cell.
+# Move each instance of the found places to the nearest free spot in its row on a site of the other parity (an odd
+# number of sites away), within 20 um. The ECO locks every unchanged cell during its legalisation, so the spot must
+# be free here: a cell moved onto a neighbour would be put back. A cell with no such spot stays and is reported.
 proc v1c_move {block found} {
   set insts {}
   foreach item $found {
     set inst [lindex $item 0]
     dict set insts [$inst getName] $inst
   }
+  set moved 0
   dict for {name inst} $insts {
     set bbox [$inst getBBox]
     set site [[[$inst getMaster] getSite] getWidth]
     set x1 [$bbox xMin]
-    set x2 [$bbox xMax]
+    set width [expr {[$bbox xMax] - $x1}]
     set y1 [$bbox yMin]
     set y2 [$bbox yMax]
-    set free_left 1
-    set free_right 1
+    # The occupied spans of the row, this cell left out
+    set spans {}
     foreach other [$block getInsts] {
       if {$other eq $inst} {
         continue
       }
       set obox [$other getBBox]
-      if {[$obox yMax] <= $y1 || [$obox yMin] >= $y2} {
-        continue
-      }
-      if {[$obox xMax] > $x1 - $site && [$obox xMin] < $x1} {
-        set free_left 0
-      }
-      if {[$obox xMin] < $x2 + $site && [$obox xMax] > $x2} {
-        set free_right 0
+      if {[$obox yMax] > $y1 && [$obox yMin] < $y2} {
+        lappend spans [list [$obox xMin] [$obox xMax]]
       }
     }
-    set step [expr {($free_left && !$free_right) ? -$site : $site}]
+    set core [[$block getCoreArea] xMin]
+    set core_max [[$block getCoreArea] xMax]
+    set limit [expr {[ord::microns_to_dbu 20.0] / $site}]
+    set step 0
+    for {set k 1} {$k <= $limit && $step == 0} {incr k 2} {
+      foreach sign {1 -1} {
+        set x [expr {$x1 + $sign * $k * $site}]
+        if {$x < $core || $x + $width > $core_max} {
+          continue
+        }
+        set free 1
+        foreach span $spans {
+          if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set step [expr {$sign * $k * $site}]
+          break
+        }
+      }
+    }
+    if {$step == 0} {
+      utl::warn FLW 733 "eco: no free spot within 20 um for $name, which stays for a V1 corner"
+      continue
+    }
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $step}] $y
-    puts "eco: moved $name by [format %.3f [ord::dbu_to_microns $step]] um for a V1 corner\
-      (free left $free_left, free right $free_right)"
+    incr moved
+    puts "eco: moved $name by [format %.3f [ord::dbu_to_microns $step]] um for a V1 corner"
   }
-  return [dict size $insts]
+  return $moved
 }
