@@ -38,3 +38,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 15,2026-12-21,23c6207 RTL; run 14 placement; flow snapshot of f918130,detailed route,25.1,0,2.0,,0,,,converged in 6 passes in 77.1 min (18223 1657 807 19 6 0 violations); 357853 um; slack from the ECO's extraction before repair
 15e,2026-12-21,23c6207 RTL; run 14 placement; flow snapshot of f918130 with the ECO of 8117705 (FLOW_VARIANT=base_eco),eco,37.8,0,-0.56,0,0,10465,56.9,signoff run FAIL (24 passed; drc 1 V1.S.2; hold -0.56 ps SS; clock slew 61.3 ps TT; rebuilt; goals; record); power 87.6 mW; 7 hold buffers; 2 slew buffers; 42 nets rerouted; ECO 60.8 min
 15f,2026-12-21,23c6207 RTL; run 14 placement; flow of af11bff (slew bounds 45/35 ps),cts,-6.7,,-10.2,,,,,873 leaf buffers against 594 (174 directly driven groups split again against 64); clock trees and gates 12.8 mW against 12.1 for run 15 and 67.1 against 66.5 mW in all at TT (placement parasitics); register clock-pin slew p99 33.9 max 51.1 ps at TT; 4783 delay cells; 20.6 min on 4 threads; not taken further
+16,2026-12-21,5f8d36c (clean make signoff),cts,-6.7,,-10.2,,,,,same tree as run 15f (synthesis and placement repeat run 14's exactly); 877 leaf buffers; 4783 delay cells; 15.7 min
+16,2026-12-21,5f8d36c (clean make signoff),global route,3.2,0,10.0,0,,,,465077 um; 892 hold buffers; 20.5 min
+16,2026-12-21,5f8d36c (clean make signoff),detailed route,29.1,0,,,0,,,converged in 7 passes (10673 1141 441 9 1 1 0 violations); 359333 um; 616091 vias; 70.1 min on 8 threads; 26.5 GB peak
+16,2026-12-21,5f8d36c (clean make signoff),eco,19.2,,1.8,,,,,stopped: 141 hold buffers to the 10 ps margin; legalisation moved their neighbours; 850 nets to reroute; incremental global route ended on congestion (GRT-0116); views and sign-off then had no ECO database
