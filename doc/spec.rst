@@ -693,14 +693,17 @@ points, because the VSS row at y = 150 µm lies above the core.
 Current
 -------
 
-The bench workload draws 99.9 mW at TT (run 14), 41.6 mW of it in the six SRAMs
-and 58.2 mW in the logic. Each rail carries 143 mA, which is 3.2 µA/µm² over
-the logic and 6.4 µA/µm² over the SRAMs. A VSS point carries 17.8 mA on
-average. The ones at (50, 100) and (200, 100) µm carry about 23.6 and 23.2 mA,
-because their shares of the core (73 × 74 µm and 65 × 74 µm) hold three fifths
-of the first SRAM stack and three quarters of the third. A VDD point carries
-9.5 mA on average and about 12.7 mA at (75, 75) and (75, 125) µm, whose shares
-of 50 × 50 µm each hold nearly half of the first stack.
+The bench workload draws 88.1 mW at TT (run 16e, release 1.1's candidate build),
+41.6 mW of it in the six SRAMs and 46.5 mW in the logic. Each rail carries
+126 mA, which is 2.6 µA/µm² over the logic and 6.4 µA/µm² over the SRAMs. A VSS
+point carries 15.7 mA on average. The ones at (50, 100) and (200, 100) µm carry
+about 21.4 and 21.8 mA, because their shares of the core (73 × 74 µm and
+65 × 74 µm) hold three fifths of the first SRAM stack and three quarters of the
+third. A VDD point carries 8.4 mA on average and about 12.0 mA at (75, 75) and
+(75, 125) µm, whose shares of 50 × 50 µm each hold nearly half of the first
+stack. Release 1.0 drew 99.9 mW (run 14), 58.2 mW of it in the logic, with
+143 mA on each rail, 23.6 mA at the worst VSS point and 12.7 mA at the worst
+VDD point.
 
 Resistance
 ----------
@@ -762,8 +765,9 @@ its share of the layer, parallel layers combined) drops
 
 from a radius a of 1 µm (half an M9 strap) out to the farthest corner of its
 share at r. For VSS, M8 and M6 give R_x = 0.64 Ω/sq and M9 and M7 give
-R_y = 0.95 Ω/sq. VDD has the same R_y and R_x = 1.79 Ω/sq. The worst VSS point,
-at (50, 100) µm, has r = 69 µm and the worst VDD point r = 35 µm. Every term
+R_y = 0.95 Ω/sq. VDD has the same R_y and R_x = 1.79 Ω/sq. The VSS estimate
+takes the larger current of the two heavy points, 21.8 mA, with the larger
+r of the two, 69 µm at (50, 100) µm, and the worst VDD point has r = 35 µm. Every term
 below M8 is taken at the SRAMs' density, and the cell rails at four times the
 mean density of the logic, since flops and clock gates cluster.
 
@@ -775,12 +779,12 @@ mean density of the logic, since flops and clock gates cluster.
      - VDD estimate
      - budget
    * - M9 and M8 from the feed point, with M7 and M6 alongside
-     - 10.9 mV
-     - 8.1 mV
+     - 10.1 mV
+     - 7.7 mV
      - 1.8% (12.6 mV)
    * - V8 under the feed point (half its current) and V7 at each M7 crossing
-     - 0.27 mV
-     - 0.7 mV
+     - 0.25 mV
+     - 0.66 mV
      - 0.1%
    * - M7 between M8 straps 4.545 µm apart, V6 (7 cuts, 0.21 mA)
      - 0.38 mV
@@ -796,28 +800,34 @@ mean density of the logic, since flops and clock gates cluster.
      - 0.1%
    * - V2 to V4 at each rail (3, 2 and 2 cuts, 20 Ω) and the M1 and M2 rails
        between M5 straps 5.4 µm apart
-     - 5.1 mV
-     - 5.1 mV
+     - 4.1 mV
+     - 4.1 mV
      - 0.6%
    * - total
-     - 17.1 mV (2.4%)
-     - 14.7 mV (2.1%)
+     - 15.2 mV (2.2%)
+     - 13.2 mV (1.9%)
      - 2.8% (19.6 mV)
 
-The formula gives 0.56 mV for the rail term with M5 at 2.7 µm. At 5.4 µm the IR
-analysis of run 09 added 3.5 mV on each rail with run 06's 45.2 mW in the
-logic, which is 4.5 mV at run 14's 58.2 mW, and that figure is taken here. The
-rail term thus overruns its 0.6% by 0.9 mV, which the M9 and M8 line covers
-with 1.7 mV to spare on VSS and 4.5 mV on VDD, so the total stays within 2.8%.
+The formula gives 0.56 mV for the rail term with M5 at 2.7 µm at release 1.0's
+58.2 mW in the logic. At 5.4 µm the IR analysis of run 09 added 3.5 mV on each
+rail with run 06's 45.2 mW in the logic, which is 4.5 mV at 58.2 mW, so the rail
+term was 5.1 mV at release 1.0 and is 4.1 mV at 46.5 mW. The terms from M7 down
+to M5 are taken at the SRAMs' density, which is the same in both releases; the
+others scale with their point's current or with the logic's. The rail term stays
+within its 0.6% (4.2 mV), and the total within 2.8%.
 The 0.2% left over covers what the formulas leave out: the die edges beside the
 outer feed points, the crowding of cells and SRAM pins, and the sign-off
 command's own resistances.
 
-With run 14's current the estimate gives 2.4% on VSS and 2.1% on VDD. The
-sign-off command, with the kit's resistances and the workload's own activity
-at the same 99.9 mW, reads 1.84% on VSS (12.9 mV) and 1.47% on VDD (10.3 mV)
-on the routed database of run 14. The grid therefore meets 3% on each rail,
-with 1.16% to spare on VSS.
+With release 1.1's current the estimate gives 2.2% on VSS and 1.9% on VDD (at
+release 1.0's it gave 2.4% and 2.1%). The sign-off command, with the kit's
+resistances and the workload's own activity at the same 88.1 mW, reads 2.02% on
+VSS (14.2 mV) and 1.52% on VDD (10.6 mV) on the routed database of run 16e
+(release 1.0, run 14: 1.84% and 1.47% at 99.9 mW). The grid therefore meets 3%
+on each rail, with 0.98% to spare on VSS. The sign-off figure on VSS rose while
+the current fell: its worst point is now beside an upper clock tree buffer
+(``clkbuf_3_2_0_core_clk`` at 84.0, 110.2 µm), a local peak of one cell's
+current that this estimate does not model. Its cause was not traced further.
 
 Grid
 ----
@@ -902,7 +912,8 @@ run 09 gives 1.97% on VDD and 2.16% on VSS with M5 at 2.7 µm and these
 resistances, and 2.12% and 2.36% with 0.4 Ω/sq on M8 and M9. With M5 at
 5.4 µm the same analysis gives 2.47% and 2.64%, which leaves 0.36% of the
 limit on VSS. These analyses took run 06's 86.8 mW and were not repeated at
-run 14's current, for which the sign-off figures under Budget decide.
+the current of release 1.0 or 1.1, for which the sign-off figures under Budget
+decide.
 
 Timing budgets at SS
 ====================
