@@ -80,7 +80,11 @@ sign-off run 26.9.
 The sign-off run on the ECO result gave **SIGNOFF OPEN, 28 passed**, open only on ``rebuilt`` (the committed Liberty
 views are release 1.0's) and ``record`` (``runs/signoff.csv`` holds release 1.0's figures), the two items that
 ``signoff/pending`` lists until release 1.1 is built; lock, frozen, antenna and levels were not applicable (the lock
-is compared only in the project's own checkout). ``runs/16_signoff.txt`` has the summary.
+is compared only in the project's own checkout). ``runs/16_signoff.txt`` has the summary. The own checks that
+``make resume-signoff`` runs after it all passed: ``make fanout`` (25 sinks at most), ``make vt`` (SLVT 6.14%),
+``make clocks``, ``make scan-shift`` (every chain shifted through the routed netlist with no wrong or unknown bit),
+``make xprop``, ``make utilisation`` (54.2% at the start), the own checks' failure demonstrations and the unit tests,
+in 8.0 minutes. ``make check-floorplan`` on run 16's ``3_place.odb``, run afterwards, passed every item.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +197,6 @@ in all. After: run 16's ``make signoff`` (flow to GDS, clean, 8 threads) and run
    * - sign-off run
      - not stamped
      - 26.9 min
+   * - own checks
+     - not stamped
+     - 8.0 min

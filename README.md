@@ -38,8 +38,9 @@ d8fc641 on run 16's routed database (`make resume-signoff`), gave **SIGNOFF OPEN
 `rebuilt` and `record`: the committed views and `runs/signoff.csv` hold release 1.0's figures until the release
 build replaces them, as `signoff/pending` says (`runs/16_signoff.txt`). It draws **88.1 mW**, 11.8% under release
 1.0's 99.9 mW, with 12.3 mW in the clock trees and gates against 24.0 mW, setup +34.1 ps and hold +8.7 ps, and the
-register clock-pin slew at 57.5 ps. The own checks `make clocks`, `make fanout`, `make vt` and, on run 16's
-placement, `make check-floorplan` passed. Release 1.1 itself needs one `make signoff` of a clean checkout in a
+register clock-pin slew at 57.5 ps. Every own check of `make resume-signoff` passed (clocks, fanout, vt,
+scan-shift, xprop, utilisation, the failure demonstrations and the unit tests), and `make check-floorplan` on run
+16's placement. Release 1.1 itself needs one `make signoff` of a clean checkout in a
 single invocation: run 17, the clean `make signoff` of d8fc641, was running when this README was written, and no
 figure here comes from it. After it, the views are copied into `views/`, the two pending rows are removed,
 `signoff run --record` writes `runs/signoff.csv` (the record check compares with that file, so the record comes
@@ -87,7 +88,7 @@ release 1.0 (run 14, 1ac2ef3). Rows that depend on the RTL only are the same for
 | static IR drop VDD, VSS | 3% | 1.52%, 2.02% | 1.47%, 1.84% | sign-off run |
 | detailed route | 0 violations | 0 (7 passes, 70.1 min on 8 threads) | 0 (4 passes, 84.5 min) | run 16, run 14 |
 | DRC, LVS | 0 | 0, pass | 0, pass | sign-off run |
-| `make signoff`, flow to GDS | for information | 131.4 min (run 16), ECO 69.6 min, views 7.6 min, sign-off run 26.9 min | 211.8 min in the flow logs; 350.7 min for a clean `make signoff` of 0c28f6c | `runs/16_release11_build.rst` |
+| `make signoff`, flow to GDS | for information | 131.4 min (run 16), ECO 69.6 min, views 7.6 min, sign-off run 26.9 min, own checks 8.0 min | 211.8 min in the flow logs; 350.7 min for a clean `make signoff` of 0c28f6c | `runs/16_release11_build.rst` |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 min | CI_RESULT | 1,164 s, passed (91177c2) | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
