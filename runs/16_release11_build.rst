@@ -84,7 +84,10 @@ is compared only in the project's own checkout). ``runs/16_signoff.txt`` has the
 ``make resume-signoff`` runs after it all passed: ``make fanout`` (25 sinks at most), ``make vt`` (SLVT 6.14%),
 ``make clocks``, ``make scan-shift`` (every chain shifted through the routed netlist with no wrong or unknown bit),
 ``make xprop``, ``make utilisation`` (54.2% at the start), the own checks' failure demonstrations and the unit tests,
-in 8.0 minutes. ``make check-floorplan`` on run 16's ``3_place.odb``, run afterwards, passed every item.
+in 8.0 minutes. ``make check-floorplan`` on run 16's ``3_place.odb``, run afterwards, passed every item. A second
+draw of the DRC windows, ``signoff run signoff/wse_engine.toml -D variant=base_eco --only drc --seed 2``, passed on
+another 80 windows (some may repeat the first draw's), with 55,262 markers in the 15 rules that stock blocks break
+too.
 
 .. list-table::
    :header-rows: 1

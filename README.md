@@ -52,8 +52,9 @@ um2 against the frozen 36,839 um2), core 238.032 x 147.150 um at 54.2% starting 
 
 Open for release 1.1: the release build and run (above). Thin margins: the register clock-pin slew is 2.5 ps under
 its limit at TT, and every figure that passes through an SRAM pin rests on its typical-only timing view (integration
-notes, section Estimates). The sign-off DRC runs its deck on 80 of the die's 400 windows (`--seed` draws others),
-so a router fault outside them is not seen; the ECO's V1-corner step covers the one kind found so far. The detailed
+notes, section Estimates). The sign-off DRC runs its deck on 80 of the die's 400 windows, so a router fault outside
+them is not seen. A second draw on run 16e (`signoff run --only drc --seed 2`) passed as well, so 160 windows at
+most have been judged; the ECO's V1-corner step covers the one kind of fault found so far. The detailed
 route needs up to 28 GB, so only one runs at a time on a 47 GB machine.
 
 The table gives release 1.1's candidate (run 16e, flow of d8fc641 on run 16's routed database of 5f8d36c) beside
@@ -89,7 +90,7 @@ release 1.0 (run 14, 1ac2ef3). Rows that depend on the RTL only are the same for
 | detailed route | 0 violations | 0 (7 passes, 70.1 min on 8 threads) | 0 (4 passes, 84.5 min) | run 16, run 14 |
 | DRC, LVS | 0 | 0, pass | 0, pass | sign-off run |
 | `make signoff`, flow to GDS | for information | 131.4 min (run 16), ECO 69.6 min, views 7.6 min, sign-off run 26.9 min, own checks 8.0 min | 211.8 min in the flow logs; 350.7 min for a clean `make signoff` of 0c28f6c | `runs/16_release11_build.rst` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | CI_RESULT | 1,164 s, passed (91177c2) | `.ci/run` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,202 s, passed (91f8588) | 1,164 s, passed (91177c2) | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
 `runs/09_power_grid.rst`, the hold classes in `runs/10_hold_volume.rst`, run 12's slow detailed route in
