@@ -139,5 +139,5 @@ picture. `.ci/run` installs pytest and xvfb.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | the specification, the interface document, the integration notes and the design review |
-| `views/` | the committed hand-off views (LEF, Liberty at SS and FF), copied from `make views` of run 14 |
+| `views/` | the committed hand-off views (LEF, Liberty at SS and FF), copied from `make views` of run 18 (release 1.1) |
 | `runs/` | the table of runs and a record of each run that decided something |
