@@ -178,6 +178,7 @@ picture:
 	convert $(WORK_HOME)/$(PICTURE_STEM)_full.png -colors 8 $(WORK_HOME)/$(PICTURE_STEM).png
 
 picture-routed:
+	mkdir -p $(WORK_HOME)
 	ROUTED_ODB=$(or $(ROUTED_ODB),$(RESULTS)/6_final.odb) PICTURE=$(WORK_HOME)/wse_engine_routed_full.png \
 	  xvfb-run -a openroad -no_init -no_splash -gui scripts/routed_picture.tcl
 	convert $(WORK_HOME)/wse_engine_routed_full.png -colors 16 $(WORK_HOME)/wse_engine_routed.png

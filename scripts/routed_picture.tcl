@@ -17,5 +17,12 @@ gui::set_display_controls "Shape Types/*" visible true
 # Give the area explicitly, since an offscreen viewer has no size to fit to.
 save_image -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 900 $::env(PICTURE)
+if {![file isfile $::env(PICTURE)]} {
+  # Under the GUI the exit command drops the status, so the process ends itself with SIGTERM (status 143).
+  puts "routed_picture: FAIL no picture written to $::env(PICTURE)"
+  flush stdout
+  exec kill -TERM [pid]
+  exit 1
+}
 puts "routed_picture: wrote $::env(PICTURE)"
 exit
