@@ -693,7 +693,7 @@ points, because the VSS row at y = 150 µm lies above the core.
 Current
 -------
 
-The bench workload draws 88.1 mW at TT (run 16e, release 1.1's candidate build),
+The bench workload draws 88.1 mW at TT (release 1.1, run 19; run 16e gave the same),
 41.6 mW of it in the six SRAMs and 46.5 mW in the logic. Each rail carries
 126 mA, which is 2.6 µA/µm² over the logic and 6.4 µA/µm² over the SRAMs. A VSS
 point carries 15.7 mA on average. The ones at (50, 100) and (200, 100) µm carry
@@ -822,7 +822,8 @@ command's own resistances.
 With release 1.1's current the estimate gives 2.2% on VSS and 1.9% on VDD (at
 release 1.0's it gave 2.4% and 2.1%). The sign-off command, with the kit's
 resistances and the workload's own activity at the same 88.1 mW, reads 2.02% on
-VSS (14.2 mV) and 1.52% on VDD (10.6 mV) on the routed database of run 16e
+VSS (14.2 mV) and 1.52% on VDD (10.6 mV) on the routed database of run 16e, and
+the same percentages in release 1.1's sign-off run (run 19)
 (release 1.0, run 14: 1.84% and 1.47% at 99.9 mW). The grid therefore meets 3%
 on each rail, with 0.98% to spare on VSS. The sign-off figure on VSS rose while
 the current fell: its worst point is now beside an upper clock tree buffer

@@ -43,3 +43,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 16,2026-12-21,5f8d36c (clean make signoff),detailed route,29.1,0,,,0,,,converged in 7 passes (10673 1141 441 9 1 1 0 violations); 359333 um; 616091 vias; 70.1 min on 8 threads; 26.5 GB peak
 16,2026-12-21,5f8d36c (clean make signoff),eco,19.2,,1.8,,,,,stopped: 141 hold buffers to the 10 ps margin; legalisation moved their neighbours; 850 nets to reroute; incremental global route ended on congestion (GRT-0116); views and sign-off then had no ECO database
 16e,2026-12-22,run 16 routed database (5f8d36c); ECO of d8fc641 (make resume-signoff),eco,34.1,0,8.7,1,0,10508,,signoff run OPEN (28 passed; open rebuilt and record as listed in signoff/pending); power 88.13 mW; clock-pin slew 57.5 ps TT; 141 hold buffers; 3 V1-corner gates moved and none left; 394 nets rerouted; one M2 overflow passed to detailed route (4 passes 347 35 34 0); ECO 69.6 min
+18,2026-12-22,e89ac2c (clean make signoff),signoff,34.1,0,8.7,0,0,10508,,signoff run OPEN (28 passed; open rebuilt and record as listed in signoff/pending); figures equal to run 16e; views copied in d351f07; signoff run --record SIGNOFF PASS 30 passed (764a50b); make signoff 240.7 min; build lost with its machine
+19,2026-12-22,764a50b (clean make signoff),signoff,34.1,0,8.7,0,0,10508,,release 1.1: make signoff exit 0 in 139.2 min (SIGNOFF PASS 30 passed inside it); signoff run --release SIGNOFF PASS 31 passed; power 88.13 mW; figures and pictures equal to runs 16e and 18; detailed route 45.8 min (17782 1948 772 9 1 1 0); ECO 33.2 min

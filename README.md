@@ -6,65 +6,59 @@ through three chained stages. Each stage keeps eight rows in a pair of 64x256 SR
 stencil and computes p(n+1) = 2p(n) - p(n-1) + k·L(p(n)) in fixed point, so one pass advances the wavefield by up
 to three time steps at constant memory bandwidth. Settings and tile commands arrive over AXI4-Lite.
 
-![wse_engine, routed](runs/14_routed.png)
+![wse_engine, routed](runs/19_routed.png)
 
-The picture is run 14 (release 1.0) after its second ECO pass, with fill hidden: the routing and the power straps on
-M5 to M7 over the three stage columns, west to east, each with its pair of SRAMs at the north edge
-(`make picture-routed`). M8 and M9 are left out, because their straps cover more than half of the die. Release
-1.1's candidate (run 16e) is `runs/16_routed.png`. The core_clk trees by level (`make picture-tree`) are
-`runs/14_tree.png` for release 1.0 (3,827 cells in 10 levels) and `runs/16_tree.png` for run 16e (2,026 cells in 8
-levels, no balancing loads).
+The picture is run 19 (release 1.1) after its ECO, with fill hidden: the routing and the power straps on M5 to M7
+over the three stage columns, west to east, each with its pair of SRAMs at the north edge (`make picture-routed`).
+M8 and M9 are left out, because their straps cover more than half of the die. Release 1.0's is
+`runs/14_routed.png`. The core_clk trees by level (`make picture-tree`) are `runs/19_tree.png` for release 1.1
+(2,026 cells in 8 levels, no balancing loads) and `runs/14_tree.png` for release 1.0 (3,827 cells in 10 levels).
 
 ## Status
 
-Release 1.0 is commit 1ac2ef3 (tag v1.0), and it is **signed off**: `signoff run signoff/wse_engine.toml --release`
-from a clean checkout of 1ac2ef3 gave SIGNOFF PASS, 31 checks passed, with frozen, antenna and levels not applicable
-(`runs/14_signoff_release.txt`). It judged run 14, which is `make signoff` in a clean checkout of 85fcb58,
-continued with `make resume-signoff` at 91177c2 and with the second ECO pass that b761059 adds. The commits in
-between change no input of the stages that ran before them (`runs/14_release.rst`). `signoff` is the sign-off tool
-that this project needs, and only its SIGNOFF PASS signs the block off.
+Release 1.1 is commit 764a50b (tag v1.1), and it is **signed off**: `signoff run signoff/wse_engine.toml --release`
+in the project's checkout at 764a50b gave **SIGNOFF PASS, 31 passed**, with frozen, antenna and levels not applicable
+(`runs/19_signoff_release.txt`). It judged run 19, one `make signoff` of a clean checkout of 764a50b in a single
+invocation, which exited 0 after 139.2 minutes and whose own sign-off run and own checks all passed
+(`runs/19_release.rst`). The committed views come from run 18, the clean `make signoff` of e89ac2c, and
+`runs/signoff.csv` from `signoff run --record` on run 18's build; run 19 rebuilt both equal. `signoff` is the
+sign-off tool that this project needs, and only its SIGNOFF PASS signs the block off. The figures in this README are
+of run 19 unless a row says otherwise; the commits after 764a50b change documents, the picture scripts and these
+records only.
 
-Release 1.1 is **not yet released**, and the current commit is **not signed off**. Release 1.1 keeps release 1.0's
-RTL, outline, limits and pin plan, and rebuilds the clock tree below the clock gates for power, with the goal of at
-most 90.0 mW on the bench workload at TT (a `[[goal]]` on `power_mw` in `signoff/wse_engine.toml`). The tree
-builder stops at the gates, a gate drives its registers directly or through one LVT leaf buffer per cluster, the
-input port nets are held through repair so that every port keeps its placement buffer, and the flow runs one ECO
-pass, which also moves any cell whose clock-pin via stands corner to corner with the cell's own V1.
+Release 1.1 keeps release 1.0's RTL, outline, limits and pin plan, and rebuilds the clock tree below the clock gates
+for power: the goal of at most 90.0 mW on the bench workload at TT (a `[[goal]]` on `power_mw` in
+`signoff/wse_engine.toml`) is met with **88.13 mW**, 11.8% under release 1.0's 99.9 mW, with 12.3 mW in the clock
+trees and gates against 24.0 mW. The tree builder stops at the gates, a gate drives its registers directly or through
+one LVT leaf buffer per cluster, the input port nets are held through repair so that every port keeps its placement
+buffer, and the flow runs one ECO pass, which also moves any cell whose clock-pin via stands corner to corner with
+the cell's own V1. The power split of release 1.0 and of release 1.1's build (run 16e, whose figures run 19 repeats)
+is in `runs/14_power_split.rst` and `runs/16_power_split.txt`.
 
-Release 1.1's candidate is commit d8fc641, and its build passes every sign-off check but the two that wait for the
-release itself. Run 16, `make signoff` in a clean checkout of 5f8d36c, routed clean, and its ECO stopped on
-incremental global-route congestion; d8fc641 fixes the ECO (`runs/16_release11_build.rst`). Run 16e, the ECO of
-d8fc641 on run 16's routed database (`make resume-signoff`), gave **SIGNOFF OPEN, 28 passed**, open only on
-`rebuilt` and `record`: the committed views and `runs/signoff.csv` hold release 1.0's figures until the release
-build replaces them, as `signoff/pending` says (`runs/16_signoff.txt`). It draws **88.1 mW**, 11.8% under release
-1.0's 99.9 mW, with 12.3 mW in the clock trees and gates against 24.0 mW, setup +34.1 ps and hold +8.7 ps, and the
-register clock-pin slew at 57.5 ps. Every own check of `make resume-signoff` passed (clocks, fanout, vt,
-scan-shift, xprop, utilisation, the failure demonstrations and the unit tests), and `make check-floorplan` on run
-16's placement. Release 1.1 itself needs one `make signoff` of a clean checkout in a
-single invocation: run 17, the clean `make signoff` of d8fc641, was running when this README was written, and no
-figure here comes from it. After it, the views are copied into `views/`, the two pending rows are removed,
-`signoff run --record` writes `runs/signoff.csv` (the record check compares with that file, so the record comes
-before the release run), and `signoff run --release` decides the release.
+Release 1.0 is commit 1ac2ef3 (tag v1.0), signed off with SIGNOFF PASS, 31 passed, on run 14
+(`runs/14_signoff_release.txt`, `runs/14_release.rst`). Nothing since changes what that tag builds.
 
 The RTL is frozen at commit 23c6207: from there on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. Release 1.1 changes no RTL. The die is 242.352 x 151.470 um (1.6000:1, 36,709
 um2 against the frozen 36,839 um2), core 238.032 x 147.150 um at 54.2% starting utilisation.
 
-Open for release 1.1: the release build and run (above). Thin margins: the register clock-pin slew is 2.5 ps under
-its limit at TT, and every figure that passes through an SRAM pin rests on its typical-only timing view (integration
-notes, section Estimates). The sign-off DRC runs its deck on 80 of the die's 400 windows, so a router fault outside
-them is not seen. A second draw on run 16e (`signoff run --only drc --seed 2`) passed as well, so 160 windows at
-most have been judged; the ECO's V1-corner step covers the one kind of fault found so far. The detailed
-route needs up to 28 GB, so only one runs at a time on a 47 GB machine.
+Open after release 1.1 (each passed at sign-off, with the margin or the limit of the check given): the register
+clock-pin slew is 2.5 ps under its limit at TT; every figure that passes through an SRAM pin rests on its
+typical-only timing view (integration notes, section Estimates); the sign-off DRC runs its deck on 80 of the die's
+400 windows, so a router fault outside them is not seen (a second draw on run 16e, `--seed 2`, passed as well, so
+160 windows at most have been judged on that layout, which run 19 repeats); the power activity leaves out glitch
+power; the crossing skew rose from 36.8 to 65.3 ps and the VSS drop from 1.84% to 2.02% with the new tree, both
+under their limits, and neither cause was traced further. The detailed route needs up to 28 GB, so only one runs at
+a time on a 47 GB machine. The ECO's 10 ps hold margin costs 141 hold buffers and half of the ECO's time.
 
-The table gives release 1.1's candidate (run 16e, flow of d8fc641 on run 16's routed database of 5f8d36c) beside
-release 1.0 (run 14, 1ac2ef3). Rows that depend on the RTL only are the same for both.
+The table gives release 1.1 (run 19, the clean `make signoff` of 764a50b) beside release 1.0 (run 14, 1ac2ef3). Rows
+that depend on the RTL only are the same for both.
 
-| target | limit | release 1.1 candidate, run 16e | release 1.0, run 14 | source |
+| target | limit | release 1.1, run 19 | release 1.0, run 14 | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed (open: rebuilt, record) | SIGNOFF PASS | sign-off run |
-| power on the bench workload, TT | at most 90.0 mW (goal of release 1.1) | 88.1 mW, 41.6 mW of it in the SRAMs (estimate) | 99.9 mW | sign-off run |
-| clock trees and gates, TT | for information | 12.3 mW (3.9 above the gates, 5.2 below, 3.1 in the gates) | 24.0 mW | `make power-split` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed (release run) | SIGNOFF PASS, 31 passed | sign-off run |
+| power on the bench workload, TT | at most 90.0 mW (goal of release 1.1) | 88.13 mW, 41.6 mW of it in the SRAMs (estimate) | 99.9 mW | sign-off run |
+| clock trees and gates, TT | for information | 12.3 mW (3.9 above the gates, 5.2 below, 3.1 in the gates), run 16e | 24.0 mW | `make power-split` |
 | sustained updates per cycle (bench) | >= 2.4375 | 2.4375 | 2.4375 | sign-off run |
 | cascade latency, ACTIVE_S = 1 to 4 | 532·A + 3 cycles | RTL unchanged | 535, 1067, 1599, 2131 at STAGES = 2, 3 and 4 | `make latency-table`, 62040d5 and 9947d96 |
 | arithmetic latency per stage | 11 enabled cycles in every stage | RTL unchanged | 11 at stage positions 0 to 3 | `tests/stage`, f7ed101 |
@@ -77,7 +71,7 @@ release 1.0 (run 14, 1ac2ef3). Rows that depend on the RTL only are the same for
 | pin sides | `s_axis_*` west, `m_axis_*` east below the third SRAM stack, `s_axil_*` south in the middle third, clocks, resets and scan south | 205 signal ports, 0 misplaced | the same | `make check-floorplan` on `3_place.odb` |
 | core_clk entry | south edge, first pin from the south-west corner, `core_rst_n` beside it | core_clk first at x = 2.17 um, core_rst_n next at 2.36 um | the same | `make check-floorplan`; `views/wse_engine.lef` |
 | signal and supply layers | signals on M2 to M7, supplies on M8 and M9 | no net above M7; VDD and VSS pins on M8 and M9 | the same | sign-off run (routing), `make check-floorplan` |
-| setup slack, SS / TT / FF (func) | >= 0 | +34.1 / +152.3 / +217.0 ps | +15.1 / +99.8 / +131.4 ps | sign-off run |
+| setup slack, SS / TT / FF (func), worst of register and output paths | >= 0 | +34.1 / +103.2 / +131.7 ps (register paths +34.1 / +152.3 / +217.0, output paths +51.9 / +103.2 / +131.7) | +15.1 / +99.8 / +131.4 ps | sign-off run (figures and slack items) |
 | hold slack, worst over modes and corners | >= 0 | +8.7 ps (FF) | +3.7 ps | sign-off run |
 | port budgets outside the block, `s_axis_*` / `m_axis_*` / `s_axil_*` | 375 / 330 / 830 ps, in and out | applied in both modes at SS, TT and FF; inputs met by +34.1 ps at worst (SS, `s_axis_tvalid`), outputs by +51.9 ps (`s_axis_tready`) | +15.1 ps, +44.4 ps | sign-off run (sdc, slack) |
 | core_clk insertion, skew at SS | 350 ps, 80 ps | 321.1 ps, 63.0 ps | 337.0 ps, 69.6 ps | `make clocks` |
@@ -87,15 +81,16 @@ release 1.0 (run 14, 1ac2ef3). Rows that depend on the RTL only are the same for
 | SRAM clock against its stage's registers | -20 to +5 ps | -11.3 to +2.1 ps (placement parasitics) | -18.6 to +4.7 ps | tree step |
 | hold cells inserted | about 3,200 (two per SRAM input) | 5,816: 4,783 delay cells in the tree step, 892 buffers at global route, 141 in the ECO | 5,299 | flow logs |
 | static IR drop VDD, VSS | 3% | 1.52%, 2.02% | 1.47%, 1.84% | sign-off run |
-| detailed route | 0 violations | 0 (7 passes, 70.1 min on 8 threads) | 0 (4 passes, 84.5 min) | run 16, run 14 |
+| detailed route | 0 violations | 0 (7 passes, 45.8 min on 8 threads; ECO 4 passes) | 0 (4 passes, 84.5 min) | flow logs |
 | DRC, LVS | 0 | 0, pass | 0, pass | sign-off run |
-| `make signoff`, flow to GDS | for information | 131.4 min (run 16), ECO 69.6 min, views 7.6 min, sign-off run 26.9 min, own checks 8.0 min | 211.8 min in the flow logs; 350.7 min for a clean `make signoff` of 0c28f6c | `runs/16_release11_build.rst` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,202 s, passed (91f8588) | 1,164 s, passed (91177c2) | `.ci/run` |
+| `make signoff` | for information | 139.2 min in one invocation: flow to GDS 89.5, ECO 33.2, views 2.6, sign-off run 8.7, own checks 5.0 (run 18 on the earlier machine: 240.7) | 211.8 min in the flow logs; 350.7 min for a clean `make signoff` of 0c28f6c | `make stage-times`, `runs/19_release.rst` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 700 s, passed (764a50b) | 1,164 s, passed (91177c2) | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
 `runs/09_power_grid.rst`, the hold classes in `runs/10_hold_volume.rst`, run 12's slow detailed route in
 `runs/12_release.rst`, the scan window in `runs/13_scan_order.rst`, release 1.0's build in `runs/14_release.rst`
-and power split in `runs/14_power_split.rst`, and release 1.1's trial tree in `runs/15_clock_power.rst`.
+and power split in `runs/14_power_split.rst`, and release 1.1's trial tree in `runs/15_clock_power.rst`, release 1.1's first build and its ECO in `runs/16_release11_build.rst`, and release 1.1's build
+and release run in `runs/19_release.rst`.
 
 ## Tools
 
@@ -119,7 +114,7 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make power-split` | the sign-off run's per-instance power split into groups (clock tree by level, gates, registers, SRAMs, leakage by Vt) |
 | `make latency-table` | the cascade latency at every ACTIVE_S with STAGES = 2, 3 and 4 on the RTL (about four minutes, not in CI) |
 | `make picture-routed` | the routed layout picture without fill (cells, SRAMs, routing and straps on M5 to M7) |
-| `make picture-tree` | the core_clk tree picture, its buffers, inverters and gates coloured by level (`runs/14_tree.png` for release 1.0, `runs/16_tree.png` for run 16e) |
+| `make picture-tree` | the core_clk tree picture, its buffers, inverters and gates coloured by level (`runs/14_tree.png` for release 1.0, `runs/19_tree.png` for release 1.1) |
 | `make check-floorplan`, `make fanout`, `make vt`, `make utilisation`, `make xprop`, `make scan-shift` | the project's own checks on the latest database |
 | `signoff run signoff/wse_engine.toml` | the full sign-off run |
 
