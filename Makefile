@@ -87,10 +87,12 @@ views:
 	exit $$status
 
 # Rebuild from the sources to GDS, repair the last timing misses by ECO, write the hand-off views, then run sign-off
-# and the project's own checks on the ECO result. Every step after the flow runs even when an earlier one fails, and
-# the target fails if any did.
+# and the project's own checks on the ECO result. Release 1.2's functional ECO (eco/sat_status/sat.mk) starts from
+# that database and runs beside release 1.1's views and checks, with its log in $(WORK_HOME)/eco_sat_signoff.log and
+# its steps in $(SAT_STAGE_TIMES); its own checks follow release 1.1's, since both use the same check folders. Every
+# step after the flow runs even when an earlier one fails, and the target fails if any did.
 signoff: clean
-	rm -f $(STAGE_TIMES)
+	rm -f $(STAGE_TIMES) $(SAT_STAGE_TIMES)
 	$(MAKE) resume-signoff
 
 # One ECO pass repairs on the extraction of the routed database. The placement and tree steps leave it no port buffers
@@ -110,6 +112,7 @@ resume-signoff:
 	status=0; \
 	$(call stamp,ECO); \
 	$(MAKE) eco || status=1; \
+	$(MAKE) eco-sat-signoff > $(WORK_HOME)/eco_sat_signoff.log 2>&1 & sat_pid=$$!; \
 	$(call stamp,views); \
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(call stamp,sign-off run); \
@@ -118,6 +121,11 @@ resume-signoff:
 	$(MAKE) fanout vt clocks CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) scan-shift CHECK_INPUT=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xprop utilisation check-faults unit-test || status=1; \
+	$(call stamp,release 1.2 wait); \
+	wait $$sat_pid || status=1; \
+	cat $(WORK_HOME)/eco_sat_signoff.log; \
+	$(call stamp,release 1.2 own checks); \
+	$(MAKE) eco-sat-checks || status=1; \
 	$(call stamp,end); \
 	exit $$status
 
@@ -200,7 +208,7 @@ picture-tree:
 	convert \( $(TREE_PALETTE) +append -write mpr:palette +delete \) $(WORK_HOME)/wse_engine_tree_full.png \
 	  -level 0%,50% +dither -remap mpr:palette -colors 16 $(WORK_HOME)/wse_engine_tree.png
 
-clean:
+clean: eco-sat-clean
 	rm -rf $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/wse_engine/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(FLOW_VARIANT)
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(ECO_VARIANT) \
@@ -208,3 +216,5 @@ clean:
 
 include scripts/checks.mk
 include tests/tests.mk
+include eco/sat_status/sat.mk
+include eco/sat_status/release.mk

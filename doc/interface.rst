@@ -304,10 +304,32 @@ address are ignored, so each register occupies one word.
      - TLAST_ERROR
      - W1C, sticky
      - an input beat had a wrong ``s_axis_tlast``
+   * - [10 + s − 1]
+     - SATURATED_s
+     - W1C, sticky
+     - release 1.2: stage s (1 to ``STAGES``, so bits [12:10] at ``STAGES`` =
+       3) clipped an update of a point in its valid range; reads 0 in
+       releases 1.0 and 1.1
    * - [31:16]
      - TILES_DONE
      - RO
      - tiles whose last beat has left ``m_axis`` since the core reset, modulo 2^16
+
+Stage s sets SATURATED_s when sat16 clips its update of a point in rows 0 to
+H−1 and columns 4·s to 127 − 4·s of a tile whose ACTIVE_S is s or more, either
+way (specification, section Saturation flags). A halo column, a row outside
+the tile and a stage above ACTIVE_S never set it. Let e be the core_clk edge at
+which stage s's cycle-10 register takes the clipped point, and c the later edge
+at which its output register takes it (c = e+1 without a stall). The bit is set
+at the first axi_clk edge after e, so it reads 1 in every STATUS read sampled at
+an axi_clk edge three or more core_clk cycles after e, and thus two or more
+after c, until a W1C write clears it. A clear that takes effect after the bit
+is set clears it, even while the point waits between e and c. For the last
+active stage, whose output register feeds ``m_axis``, the rule includes every
+STATUS read sampled at or after the edge at which the point's beat is taken
+from ``m_axis``. For every stage, a STATUS read that counts the point's tile in
+TILES_DONE shows the bit. A W1C clear needs ``wstrb[1]``, and an event at the
+edge of the clear wins.
 
 Unused bits read 0 and ignore writes. Addresses 0x28 to 0xFC are unmapped.
 Reads from them return 0 with OKAY, and writes to them are ignored with OKAY.
@@ -491,3 +513,12 @@ cases.
      - taken as usual. JOIN has no effect on that command.
    * - input beat with a wrong ``s_axis_tlast``
      - TLAST_ERROR is set and the beat is used at its counted position
+   * - update clipped by sat16 (release 1.2)
+     - SATURATED_s of each stage s that clipped it is set, if the point lies
+       in the stage's valid range; the output carries the clipped value
+   * - saturation during an AXI reset
+     - not recorded
+   * - saturation at the first core_clk edge F that samples ``core_rst_n``
+       low
+     - recorded only if F+1 is an axi_clk edge. Earlier events are recorded,
+       and the sticky bits already set are kept

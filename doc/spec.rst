@@ -286,6 +286,65 @@ the ``*`` operator. A stage's pipeline depth is P = 12. The point whose input
 the stage takes in enabled cycle t appears in its output register in enabled
 cycle t+12, counting enabled cycles only.
 
+Saturation flags
+================
+
+Release 1.2 adds one sticky flag per stage to STATUS, SATURATED_s at bit
+10 + s − 1 for stage s = 1 to ``STAGES`` (bits [12:10] at ``STAGES`` = 3). In
+releases 1.0 and 1.1 these bits read 0. The flags tell the host that an update
+was clipped, which means that the velocity model, the time step or the source
+scaling is wrong, without reading the tiles back.
+
+Stage s raises a saturation event for a point when all of these hold:
+
+#. s ≤ A, the ACTIVE_S of the point's tile.
+#. The point lies in row 0 to H−1 of its tile and in column 4·s to
+   127 − 4·s, the columns whose value at stage s does not depend on the
+   columns of a neighbouring row.
+#. 2·p0 − pm1 + term lies outside [−32768, 32767], so that sat16 changes it,
+   either way (section Number formats and arithmetic).
+
+A point in a halo column of stage s (columns 0 to 4·s − 1 and 128 − 4·s to
+127), a point in a row before or after its tile, and every point of a stage
+above A never raise an event. The points whose value the reference model and
+the hardware may compute differently near the ends of a run all lie among
+these (section Reference model). In a stage below A, the columns 4·s to 4·A − 1
+and 128 − 4·A to 127 − 4·s do count although they never reach ``m_axis``: their
+value is exact, and the points that later stages compute from a clipped value
+carry the error. The clamp of L (sat20) raises no event.
+
+The event is decided at the core_clk edge e at which the stage's cycle-10
+register takes the point (section Arithmetic pipeline), with the range of item
+2 carried from the window register beside the point flags. A point raises at
+most one event in each stage, however long the pipeline stalls around it,
+because only an enabled cycle decides. The stage's ``sat_flag`` loads the
+event at e and holds it through the next edge, so it is high for the two
+core_clk cycles after e, as ``u_stream_in`` holds a tlast error. Exactly one
+axi_clk edge, e+1 or e+2, samples it, and ``u_regs`` sets SATURATED_s at that
+edge. The bit stays 1 until a W1C write clears it. An event sampled at the edge
+of the clear wins, and the bit stays 1.
+
+The flags belong to points, not to tiles. In a run of joined tiles, stage 1
+decides the first rows of the next tile while the end of the previous tile is
+still in the later stages, so a flag can be set by the next tile before the
+previous tile's last beat leaves. Every event of a tile's points is decided
+before that tile's last beat leaves ``m_axis``, so a STATUS read that counts
+the tile in TILES_DONE also shows all of its flags.
+
+The clamp of L (sat20) raises no event. With the Laplacian set of the tests L
+never reaches it, but with larger coefficients a clamped L can keep an update
+in range that would otherwise have clipped, and no flag is then raised.
+
+A core reset keeps the bits, like the other sticky bits, and clears the range
+flags in the stage pipelines and ``sat_flag``. With F the first core_clk edge
+that samples ``core_rst_n`` low, an event decided at F−1 or earlier is always
+recorded, one decided at F is recorded only if F+1 is an axi_clk edge, and no
+event is decided after F. An AXI reset clears the bits, and with E the last
+axi_clk edge that samples ``axi_rst_n`` low, an event sampled at an axi_clk
+edge up to E+1 is lost and one sampled from E+2 on is recorded. The timing at
+the register port is given in the interface document (Wave-stencil cascade
+engine interface, section Registers).
+
 Stall and enable
 ================
 
@@ -627,7 +686,9 @@ The AXI side sends a START as a pulse of one axi_clk cycle, and the core
 detects its rising edge. The previous-value flop keeps loading during a core
 reset, so a pulse that spans the end of the reset is not taken. The core sends
 a tlast error as a pulse of two core_clk cycles and the held count, the
-out-of-reset state and TILES_DONE as levels.
+out-of-reset state and TILES_DONE as levels. From release 1.2 each stage sends
+its saturation event as a pulse of two core_clk cycles too, from its own
+``sat_flag`` to ``u_regs``.
 
 The AXI side decides every START on its own view of the held count, which must
 never show fewer commands than the core holds. Edges below are core_clk edges,
@@ -981,6 +1042,12 @@ or compute the output beats of a case.
 
 The model's halo columns can differ from the hardware's near the ends of a run,
 because the model reads zero outside the run. No halo column reaches an output.
+
+From release 1.2 the model also gives the saturation flags of each tile
+(section Saturation flags). ``saturation_flags`` returns one mask per tile with
+bit s−1 for stage s, and ``run --saturation`` prints it after the tile's beats
+as a comment line, which ``$readmemh`` skips. Release 1.2's model is a patch
+in ``eco/sat_status/`` on the frozen one.
 
 ``tests/gen_cases.py`` writes the golden case of the testbench run
 ``+test=golden`` into ``tests/cases/`` (H = 6, ACTIVE_S = 3, two tiles, the

@@ -70,6 +70,16 @@ def main():
     else:
         print(f"\nstage_times: no {stamps}, so the steps outside the flow logs are not timed")
 
+    # Release 1.2's steps, which run beside release 1.1's views and checks
+    stamps = arguments.work_home / "stage_times_sat.txt"
+    if stamps.is_file():
+        print()
+        print(f"{'release 1.2 step (beside the above)':<43} {'minutes':>8}")
+        intervals = stamp_minutes(stamps)
+        for label, minutes in intervals:
+            print(f"{label:<43} {minutes:8.1f}")
+        print(f"{'release 1.2 steps':<43} {sum(minutes for _, minutes in intervals):8.1f}")
+
 
 if __name__ == "__main__":
     main()
