@@ -60,15 +60,15 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=core_reset",
+      "+test=core_reset+sat_resets",
       "+test=axi_reset+start_reset",
-      "+test=races+reg_writes",
+      "+test=races+reg_writes+sat_race",
       "+test=active_s",
-      "+test=saturation",
+      "+test=saturation+sat_stages",
       "+test=heights+bubble+golden",
       "+test=join",
       "+test=full_start",
-      "+test=no_command_beats",
+      "+test=no_command_beats+sat_stall",
       "+test=reset_first_cycle"
     ]
   },
