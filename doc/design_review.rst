@@ -239,3 +239,155 @@ the sign-off command.
        (2.4375 at three stages)
      - three stages are built (56,177 cells at three, 41,368 at two, 77,697
        at four after synthesis)
+
+Release 1.2: saturation flags
+=============================
+
+Before the release 1.2 RTL and bench were trusted, the changed specification,
+the interface document and the ECO plan (run record "Release 1.2 ECO plan")
+were read against the requirements alone, with no look at the RTL, the bench
+or the flow, and worked through cycle by cycle. SR-1 to SR-13 are the findings
+of that reading. SR-14 comes from the fault runs of the bench. The tests named
+``+test=sat_*`` are in the patched bench (``eco/sat_status/tb.patch``), and
+``signoff run`` names a check of ``signoff/wse_engine_sat.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 22 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SR-1
+     - The read rule counted from the edge c at which the output register
+       takes the point. A W1C clear written while the point waits between
+       cycles 10 and 11 (``m_axis_tready`` low) clears the bit, and every read
+       after c then returns 0, against the rule.
+     - error
+     - The interface document counts from the edge e at which the cycle-10
+       register takes the point, and says that a clear after the set clears
+       the bit even while the point waits.
+     - ``+test=sat_stall`` (33 stalls placed around clipped points, the bit
+       cleared each time it shows, set exactly once)
+     - passes on the patched RTL
+   * - SR-2
+     - "Held for two core_clk cycles" allowed a ``sat_flag`` loaded one cycle
+       late, which sets the bit at e+3 and breaks the read rule by one edge.
+     - ambiguity
+     - The specification fixes the structure: ``sat_flag`` loads the event at
+       e and holds it through e+1, so exactly one axi_clk edge, e+1 or e+2,
+       samples it.
+     - ``+test=sat_race`` (the read at the first axi_clk edge at or after the
+       clipped beat's handshake shows the bit and the read one edge earlier
+       does not, for each stage, so both axi_clk phases occur)
+     - passes on the patched RTL
+   * - SR-3
+     - For a stage below ACTIVE_S no port shows c, and in a joined run the next
+       tile's first rows can set a flag before the previous tile's last beat
+       leaves.
+     - ambiguity
+     - The specification states that the flags belong to points, and that a
+       STATUS read that counts a tile in TILES_DONE shows every flag of its
+       points.
+     - the bench model's windows in every STATUS read of every run
+     - passes on the patched RTL
+   * - SR-4
+     - The final database is filled, so a new cell can only go where filler
+       cells are removed, and the frozen check may count them as removed cells.
+     - error
+     - The ECO removes the fill, places the new cells with every start cell
+       locked, and fills again, as release 1.1's timing ECO does.
+     - ``signoff run`` (frozen: ``cells_removed``, ``cells_moved``)
+     - see the release 1.2 run record
+   * - SR-5
+     - Each stage adds 11 loads to its enable copies, and a copy at the RTL's
+       cap of 40 would pass the signed-off limit of 48 with its scan input.
+     - weakness
+     - The new loads are spread over eight copies of each stage. The worst
+       copy goes from 20 to 21 sinks in a generic synthesis of the RTL.
+     - ``make fanout`` on the ECO database
+     - see the release 1.2 run record
+   * - SR-6
+     - Goals on ``cells_added`` and ``nets_rerouted`` set from the first trial
+       cannot fail.
+     - weakness
+     - ``cells_added`` is bounded by the cells of the copied cones, counted
+       from the patched netlist before the ECO runs, plus a repair allowance
+       fixed in the plan.
+     - ``signoff run`` (goals)
+     - see the release 1.2 run record
+   * - SR-7
+     - The requirements ask for full scan, so new flops left out of the chains
+       break a target, capture unknown values in a scan test and come out of a
+       scan test holding arbitrary flags.
+     - error
+     - See the release 1.2 run record for how the new flops are scanned.
+     - ``make scan-shift`` on the ECO database
+     - see the release 1.2 run record
+   * - SR-8
+     - New sinks on existing clock leaves can raise their slew and move the
+       arrival of the flops already there, and the frozen check does not see
+       it because the new flops are listed under ``except``.
+     - weakness
+     - The leaves are judged by the sign-off timing checks and the own clock
+       check on the ECO database, in both modes at both corners.
+     - ``signoff run`` (clocks, electrical, slack), ``make clocks``
+     - see the release 1.2 run record
+   * - SR-9
+     - With coefficients large enough for sat20 to act, a clamped L can keep an
+       update in range that would otherwise clip, so no flag is raised.
+     - weakness
+     - Accepted and stated in the specification. With the Laplacian set L never
+       reaches the clamp.
+     - the specification, section Saturation flags
+     - documented
+   * - SR-10
+     - The reset windows were given loosely ("the last two cycles").
+     - ambiguity
+     - The specification gives them in the F and E terms of the Resets
+       sections.
+     - ``+test=sat_race`` (core reset one and two edges before the sampling
+       edge), ``+test=sat_resets``
+     - passes on the patched RTL
+   * - SR-11
+     - ID is unchanged, so host software cannot tell release 1.2 from 1.1, and
+       a driver that treats any bit of STATUS[15:8] as an error now stops on a
+       clip.
+     - weakness
+     - The change request keeps every register and address as it is. The
+       integration notes say which release has the bits and how to read them.
+     - the integration notes, section Host sequencing
+     - documented
+   * - SR-12
+     - The test list lacked the column and row boundaries, a stage above
+       ACTIVE_S with data that would clip, and STAGES = 2 and 4.
+     - weakness
+     - The bench clips at columns 4·s and 127−4·s of each stage and leaves the
+       neighbouring halo columns clipped with the flag at 0, clips the last row
+       of a tile, and runs tiles with A = 1 and 2 tall enough for the next
+       stage to reach the clipped points. STAGES = 2 and 4 were elaborated,
+       linted and simulated with a scratch bench of single tiles, not with the
+       top-level bench, which runs at STAGES = 3.
+     - ``+test=sat_stages``
+     - passes on the patched RTL
+   * - SR-13
+     - The cell estimate counted only the column compares, although the row
+       test needs the tile rows as well.
+     - open
+     - The row test reads the sign bits of the window's existing row and
+       remaining-row counters, as the point flags do, so it needs no compare.
+     - the copied cones (release 1.2 run record)
+     - see the release 1.2 run record
+   * - SR-14
+     - A range bit that also counts the rows after the tile cannot be told from
+       the right one: during a drain the input points are zero, so p, pm1 and
+       k of every such point are 0 and nothing clips. A mutant that drops the
+       row-after test, or the run-start reset of the range bits, would survive
+       if it were drawn.
+     - weakness
+     - None in the design. The case is listed, and the bench cannot reach it.
+     - none
+     - open, unobservable

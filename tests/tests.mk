@@ -32,7 +32,10 @@ signoff-function:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_BASE)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci-function: test signoff-function sat-function check-faults xprop-rtl
+# The two configurations' function checks share no output folder, so they run side by side.
+ci-function: test
+	$(MAKE) -j 2 --output-sync=target signoff-function sat-function
+	$(MAKE) check-faults xprop-rtl
 
 # After global placement the layout checks read the database side by side.
 ci-layout:

@@ -358,7 +358,72 @@
      if (edge_count > WATCHDOG_CYCLES) begin
        $display("ERROR cycle %0d: watchdog expired", edge_count);
        $display("BENCH FAIL");
-@@ -2542,6 +2745,8 @@
+@@ -2249,7 +2452,8 @@
+   endtask
+ 
+   // One TLAST_ERROR probe from a fresh core reset
+-  task automatic tlast_trial(int read_offset, int clear_offset, output bit seen, output bit final_bit);
++  task automatic tlast_trial(int read_offset, int clear_offset, output bit seen, output bit final_bit,
++                             input int wrong_column = 5);
+     logic [31:0] value;
+     logic [1:0]  resp;
+     int          last_low;
+@@ -2261,7 +2465,7 @@
+     start_expect(RESP_OKAY);
+     base = next_axi_cycle(last_low + 60);
+     for (int i = 0; i < COLUMNS; i++)
+-      push_beat(make_point(0, 0, i), i == 5 || i == COLUMNS - 1, 0, i == 0 ? base : 0);
++      push_beat(make_point(0, 0, i), i == wrong_column || i == COLUMNS - 1, 0, i == 0 ? base : 0);
+     seen = 1'b0;
+     if (read_offset != NONE) begin
+       axi_read(ADDR_STATUS, value, base + read_offset);
+@@ -2284,6 +2488,7 @@
+     bit          seen;
+     bit          final_bit;
+     int          set_offset;
++    bit [1:0]    parities;
+     settings_t   settings;
+ 
+     // Identity and write-only register
+@@ -2312,10 +2517,12 @@
+     write_register(ADDR_ACTIVE + 8'd1, 32'd1);
+     read_register(ADDR_ACTIVE, value);
+ 
+-    // Byte strobes on every writable register
++    // Byte strobes on every writable register, read back after each write
+     for (int r = 0; r < 7; r++) begin
+-      for (int b = 0; b < 4; b++)
++      for (int b = 0; b < 4; b++) begin
+         write_register(ADDR_HEIGHT + 8'(4 * r), 32'hA5C3_96E7 ^ (32'h1111_1111 << b), 4'(1 << b));
++        read_register(ADDR_HEIGHT + 8'(4 * r), value);
++      end
+       write_register(ADDR_HEIGHT + 8'(4 * r), 32'h0000_0000, 4'b0101);
+       read_register(ADDR_HEIGHT + 8'(4 * r), value);
+     end
+@@ -2402,6 +2609,22 @@
+       if (final_bit)
+         error("TLAST_ERROR not cleared after its event");
+     end
++
++    // Check a lone wrong tlast taken at a core edge of either parity, since only every other edge is an AXI edge
++    note("lone wrong tlast on columns 5 and 6");
++    parities = 2'b00;
++    for (int column = 5; column <= 6; column++) begin
++      tlast_trial(NONE, NONE, seen, final_bit, column);
++      parities[beat_edge[column] % 2] = 1'b1;
++      if (!final_bit)
++        error($sformatf("TLAST_ERROR not set by a wrong tlast on column %0d, taken at edge %0d", column,
++                        beat_edge[column]));
++      else
++        note($sformatf("TLAST_ERROR set by a wrong tlast on column %0d, taken at edge %0d", column,
++                       beat_edge[column]));
++    end
++    if (parities != 2'b11)
++      error("the beats with a wrong tlast were all taken at edges of one parity");
+     core_reset(MIN_RESET, sampled);
+     write_register(ADDR_STATUS, 32'h300, 4'h2);
+     read_register(ADDR_STATUS, value);
+@@ -2542,6 +2765,8 @@
  
      note($sformatf("saturated outputs: L high %0d, L low %0d, p high %0d, p low %0d", saturation_count[0],
                     saturation_count[1], saturation_count[2], saturation_count[3]));
@@ -367,7 +432,22 @@
      for (int f = 0; f < 4; f++)
        if (saturation_count[f] == 0)
          error($sformatf("saturation case %0d never reached the output", f));
-@@ -3013,6 +3218,425 @@
+@@ -2562,6 +2787,14 @@
+       wait_idle();
+     end
+ 
++    // Run 32 tiles at ACTIVE_S 1 before the run at full ACTIVE_S. The idle stages collect 31 follow credits that
++    // they never spend, and the next run must start without them. Kept, they would wrap a 5-bit count to one
++    // credit short.
++    note("thirty-two 1-row tiles back to back at ACTIVE_S 1");
++    first = serial_next;
++    run_tiles(laplacian(1, 1), 32);
++    check_run_has_no_gap(first, first + 31, 1);
++
+     note("four 1-row tiles back to back");
+     first = serial_next;
+     run_tiles(laplacian(1, STAGES), 4);
+@@ -3013,6 +3246,425 @@
      finish_tiles(tile_budget(settings, 1), "tile after the AXI resets", done);
    endtask
  
@@ -793,7 +873,7 @@
    // Main
  
    // Run each test as a process of its own. Verilator inlines every task into its process, and one process
-@@ -3035,6 +3659,10 @@
+@@ -3035,6 +3687,10 @@
        "full_start": fork test_full_start(); join
        "no_command_beats": fork test_no_command_beats(); join
        "reset_first_cycle": fork test_reset_first_cycle(); join
@@ -804,7 +884,7 @@
        default: error($sformatf("unknown test %s", name));
      endcase
  
-@@ -3058,6 +3686,7 @@
+@@ -3058,6 +3714,7 @@
      void'($value$plusargs("seed=%d", seed));
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
      registers_default();
