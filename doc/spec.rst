@@ -568,9 +568,44 @@ the pins. With n rows of 0.27 µm the die is 0.27·n + 4.32 µm high and 1.6 tim
 that wide, and both edges fall on the row and site grid, because 1.6 × 0.27 µm
 is exactly eight sites of 0.054 µm. The row count is the one whose core area
 comes nearest to the 54% target while the die stays within the outline area
-frozen with the RTL (36,839 µm²). The cell estimate includes about 3,200 hold
-buffers (two on each of the 264 inputs of each SRAM, section Clocks and
-scan). The outline is frozen for ``STAGES`` = 3 (section Design).
+frozen with the RTL (36,839 µm²). The outline is frozen for ``STAGES`` = 3
+(section Design).
+
+The cell estimate was made with about 3,200 hold cells, two on each of the 264
+inputs of each SRAM. The built design needs about 5,900 (5,866 in release 1.1,
+counted by the endpoint they serve at FF with ``eco/review/hold_classes_report.tcl``),
+because the SRAMs are only part of the need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Endpoint
+     - Cells
+     - Reason
+   * - SRAM inputs (1,584)
+     - 2,589
+     - 55 ps of hold (50 ps, typical-only, derated by 10%) with the 8 ps
+       uncertainty and the 10 ps repair margin exceed the 45 ps from the
+       write-word and address registers by about 40 ps. One ``HB4xp67``
+       gives 37 to 70 ps at FF, and the repair puts a second one on about
+       two thirds of the write-data inputs, so 1.6 a pin.
+   * - datapath and control flops
+     - 2,269
+     - transfers without logic between them (delay lines, copies) need one
+       delay cell wherever the capture group's clock comes more than about
+       15 ps after the launch group's, and the gated groups spread over
+       63 ps at SS
+   * - scan inputs
+     - 745
+     - one delay cell on each scan hop inside a clock driver's group
+   * - from axi_clk to core_clk
+     - 175
+     - the settings registers of ``u_tile``, since paths between the clocks
+       carry 28 ps of hold uncertainty
+   * - input ports and other
+     - 88
+     - the input budgets' minimum delay of 0
 
 For the frozen RTL the synthesized cells (with the scan flops counted at their
 final size) and SRAMs take 19,002 µm², so 546 rows would give a die of
