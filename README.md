@@ -16,6 +16,16 @@ M8 and M9 are left out, because their straps cover more than half of the die. Re
 
 ## Status
 
+Release 1.2 is in work and **not signed off, not built and not tagged**. It adds one sticky saturation flag per stage
+to STATUS (bits 12:10, specification section Saturation flags) as an ECO on release 1.1's routed database: the
+frozen sources stay as they are, every RTL, model and bench change is a patch in `eco/sat_status/` that `make
+eco-sat-src` applies to a copy, and `signoff/wse_engine_sat.toml` judges the result with the same limits and a
+`[frozen]` table. On the patched copy the function checks of that configuration pass (lock, design, bench, coverage
+100%, mutants, and 6 faults; commit 7dbf476 and later). The first trial of the ECO (run 20, `runs/20_sat_eco.rst`)
+added the 39 flops and 285 cells of the copied cones with no start cell moved, and its detailed route stopped on
+DRT-1231 at a pin of an untouched flop, so nothing of the layout, timing or decks of release 1.2 has been judged yet.
+Its plan is `runs/20_sat_eco_plan.rst` and its review `doc/design_review.rst` (SR-1 to SR-14).
+
 Release 1.1 is commit 764a50b (tag v1.1), and it is **signed off**: `signoff run signoff/wse_engine.toml --release`
 in the project's checkout at 764a50b gave **SIGNOFF PASS, 31 passed**, with frozen, antenna and levels not applicable
 (`runs/19_signoff_release.txt`). It judged run 19, one `make signoff` of a clean checkout of 764a50b in a single
@@ -47,9 +57,11 @@ clock-pin slew is 2.5 ps under its limit at TT; every figure that passes through
 typical-only timing view (integration notes, section Estimates); the sign-off DRC runs its deck on 80 of the die's
 400 windows, so a router fault outside them is not seen (a second draw on run 16e, `--seed 2`, passed as well, so
 160 windows at most have been judged on that layout, which run 19 repeats); the power activity leaves out glitch
-power; the crossing skew rose from 36.8 to 65.3 ps and the VSS drop from 1.84% to 2.02% with the new tree, both
-under their limits, and neither cause was traced further. The detailed route needs up to 28 GB, so only one runs at
-a time on a 47 GB machine. The ECO's 10 ps hold margin costs 141 hold buffers and half of the ECO's time.
+power; the crossing skew rose from 36.8 to 65.3 ps and the axi_clk skew from 6.8 to 49.2 ps with the new tree, both
+under their limits, because the gates and leaves of `u_regs` are never balanced and the axi_clk root delay is centred
+on placement parasitics (`runs/20_release11_findings.rst`); the VSS drop rose from 1.84% to 2.02%, and its cause was
+not traced. The detailed route needs up to 28 GB, so only one runs at
+a time on a 47 GB machine. The ECO's 10 ps hold margin costs 191 hold cells and half of the ECO's time.
 
 The table gives release 1.1 (run 19, the clean `make signoff` of 764a50b) beside release 1.0 (run 14, 1ac2ef3). Rows
 that depend on the RTL only are the same for both.
@@ -79,7 +91,7 @@ that depend on the RTL only are the same for both.
 | crossing skew at SS | 80 ps | 65.3 ps | 36.8 ps | `make clocks` |
 | register clock-pin slew, TT | 60 ps | 57.5 ps | 59.7 ps | sign-off run |
 | SRAM clock against its stage's registers | -20 to +5 ps | -11.3 to +2.1 ps (placement parasitics) | -18.6 to +4.7 ps | tree step |
-| hold cells inserted | about 3,200 (two per SRAM input) | 5,816: 4,783 delay cells in the tree step, 892 buffers at global route, 141 in the ECO | 5,299 | flow logs |
+| hold cells inserted | about 5,900 (specification, section Size; the plan first gave 3,200) | 5,866: 4,783 delay cells in the tree step, 892 buffers at global route, 191 in the ECO (its log's last pass says 141) | 5,299 | `eco/review/hold_classes_report.tcl` on run 20's rebuild of release 1.1 |
 | static IR drop VDD, VSS | 3% | 1.52%, 2.02% | 1.47%, 1.84% | sign-off run |
 | detailed route | 0 violations | 0 (7 passes, 45.8 min on 8 threads; ECO 4 passes) | 0 (4 passes, 84.5 min) | flow logs |
 | DRC, LVS | 0 | 0, pass | 0, pass | sign-off run |
@@ -108,7 +120,7 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, results in `build/flow/results/asap7/wse_engine/base` |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
 | `make eco` | slew, hold and setup repair on the extracted routed database, the V1-corner moves (`flow/eco_v1_corner.tcl`), rerouted, in `FLOW_VARIANT=base_eco` |
-| `make signoff` | a clean rebuild to GDS, one ECO pass and the views, then `signoff run` on the ECO result and the project's own checks, with the start of each step in `build/flow/stage_times.txt` |
+| `make signoff` | a clean rebuild to GDS, one ECO pass and the views, then `signoff run` on the ECO result and the project's own checks, with the start of each step in `build/flow/stage_times.txt`; beside release 1.1's views and checks it runs release 1.2's synthesis, ECO, views and sign-off run (`build/flow/eco_sat_signoff.log`, steps in `build/flow/stage_times_sat.txt`), then release 1.2's own checks. Until release 1.2's ECO routes, this target fails in that branch; release 1.1 is rebuilt from tag v1.1 |
 | `make resume-signoff` | the same steps without the clean, from the last stage that is up to date |
 | `make stage-times` | the time of each flow step from its log and of each `make signoff` step from its stamps |
 | `make power-split` | the sign-off run's per-instance power split into groups (clock tree by level, gates, registers, SRAMs, leakage by Vt) |
@@ -117,6 +129,9 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make picture-tree` | the core_clk tree picture, its buffers, inverters and gates coloured by level (`runs/14_tree.png` for release 1.0, `runs/19_tree.png` for release 1.1) |
 | `make check-floorplan`, `make fanout`, `make vt`, `make utilisation`, `make xprop`, `make scan-shift` | the project's own checks on the latest database |
 | `signoff run signoff/wse_engine.toml` | the full sign-off run |
+| `make eco-sat-src` | release 1.2: the frozen sources copied to `build/eco/sat_status/src` with the patches of `eco/sat_status/` applied |
+| `make sat-function` | release 1.2: the function checks of `signoff/wse_engine_sat.toml` on the patched copy (part of `make ci`) |
+| `make eco-sat-synth`, `make eco-sat`, `make eco-sat-views`, `make eco-sat-picture` | release 1.2: synthesis of the patched copy, the ECO on `base_eco/6_final.odb` into `FLOW_VARIANT=base_eco_sat`, its views in `build/eco/sat_status/views`, and the picture of its new cells |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
@@ -132,7 +147,8 @@ picture. `.ci/run` installs pytest and xvfb.
 | `constraints/` | the SDC of each mode (`func`, `shift`) |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan and clock hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `signoff/` | the sign-off configurations of release 1.1 (`wse_engine.toml`) and 1.2 (`wse_engine_sat.toml`) and the specification's locked limits |
+| `eco/` | release 1.2's patches, ECO scripts and fault patches (`eco/sat_status/`), and the review scripts of release 1.1's database (`eco/review/`) |
 | `doc/` | the specification, the interface document, the integration notes and the design review |
 | `views/` | the committed hand-off views (LEF, Liberty at SS and FF), copied from `make views` of run 18 (release 1.1) |
 | `runs/` | the table of runs and a record of each run that decided something |
