@@ -1,7 +1,5 @@
 # Release 1.2 steps of make signoff, its own checks and its CI checks
 
-SAT_VARIANT := base_eco_sat
-SAT_RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(SAT_VARIANT)
 SAT_CONFIG := signoff/wse_engine_sat.toml
 SAT_STAGE_TIMES := $(WORK_HOME)/stage_times_sat.txt
 sat_stamp = echo "$$(date -u +%Y-%m-%dT%H:%M:%SZ) $(1)" >> $(SAT_STAGE_TIMES)
