@@ -26,6 +26,14 @@ added the 39 flops and 285 cells of the copied cones with no start cell moved, a
 DRT-1231 at a pin of an untouched flop, so nothing of the layout, timing or decks of release 1.2 has been judged yet.
 Its plan is `runs/20_sat_eco_plan.rst` and its review `doc/design_review.rst` (SR-1 to SR-14).
 
+Open for release 1.2: the ECO's detailed route (a second attempt, which destroys the wires of a start cell whose pin
+the router reports without an access point and routes again, was running when these figures were written); the
+new flops are off the scan chains, against the requirement of full scan; the goals on `cells_added` and
+`nets_rerouted` are not yet in the configuration; the sign-off run of the ECO database, its views, the DRC draws over
+the windows that hold the new cells and wires, the picture of the ECO, a clean `make signoff` in one invocation, the
+release run and tag v1.2. Five mutants of release 1.1's logic that extra draws left alive are argued to be
+equivalent (`runs/20_sat_eco.rst`), by reasoning and simulation, not by proof.
+
 Release 1.1 is commit 764a50b (tag v1.1), and it is **signed off**: `signoff run signoff/wse_engine.toml --release`
 in the project's checkout at 764a50b gave **SIGNOFF PASS, 31 passed**, with frozen, antenna and levels not applicable
 (`runs/19_signoff_release.txt`). It judged run 19, one `make signoff` of a clean checkout of 764a50b in a single
@@ -96,7 +104,7 @@ that depend on the RTL only are the same for both.
 | detailed route | 0 violations | 0 (7 passes, 45.8 min on 8 threads; ECO 4 passes) | 0 (4 passes, 84.5 min) | flow logs |
 | DRC, LVS | 0 | 0, pass | 0, pass | sign-off run |
 | `make signoff` | for information | 139.2 min in one invocation: flow to GDS 89.5, ECO 33.2, views 2.6, sign-off run 8.7, own checks 5.0 (run 18 on the earlier machine: 240.7) | 211.8 min in the flow logs; 350.7 min for a clean `make signoff` of 0c28f6c | `make stage-times`, `runs/19_release.rst` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 700 s, passed (764a50b) | 1,164 s, passed (91177c2) | `.ci/run` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,092 s, passed (d62bbbb, with release 1.2's function checks beside release 1.1's, and an ECO run sharing the machine); 700 s at 764a50b | 1,164 s, passed (91177c2) | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
 `runs/09_power_grid.rst`, the hold classes in `runs/10_hold_volume.rst`, run 12's slow detailed route in
