@@ -324,9 +324,11 @@ of that reading. SR-14 comes from the fault runs of the bench. The tests named
        break a target, capture unknown values in a scan test and come out of a
        scan test holding arbitrary flags.
      - error
-     - See the release 1.2 run record for how the new flops are scanned.
+     - Not yet fixed. The first version of the ECO leaves the 39 flops off
+       the chains; they are to be stitched into the nearest chains of their
+       clock with the lengths kept within one flop of each other.
      - ``make scan-shift`` on the ECO database
-     - see the release 1.2 run record
+     - open (run 20)
    * - SR-8
      - New sinks on existing clock leaves can raise their slew and move the
        arrival of the flops already there, and the frozen check does not see
