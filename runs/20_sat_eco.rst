@@ -9,8 +9,8 @@ and the clock figures equal run 19's to the last digit (record "Release 1.1 data
 The flow to GDS took 2 h 40 min because other runs shared the machine (the function checks, CI and the ECO's own
 trials), so its minutes are not comparable with run 19's.
 
-The ECO stopped in its detailed route. Release 1.2 is therefore not built, not judged by the sign-off command and
-not tagged.
+The ECO's first attempt stopped in its detailed route, and its second ended with 216 routing violations. Release 1.2
+is therefore not built, not judged by the sign-off command and not tagged.
 
 Function checks
 ===============
@@ -89,8 +89,50 @@ detailed route ran three passes of about 14 minutes each (811, then 216 violatio
    Error: eco_sat.tcl, 567 DRT-1231
 
 The pin belongs to a start flop whose net was not touched by the ECO. The tool notes for ECOs on routed blocks
-describe the same stop and its remedy (destroy the wires of the nets named and route again); that is the next attempt,
-together with a check of whether a new cell placed beside the flop covers the pin's access.
+describe the same stop and its remedy (destroy the wires of the nets named and route again).
+
+Second attempt
+==============
+
+``eco_sat.tcl`` now catches DRT-1231, destroys the wires of every net of the cell named, and routes again, at most
+three times. The second run of the same placement did so once (five nets of the flop), passed the pin-access step,
+and routed, but did not converge: the first pass ended with 1,038 violations, and from the second pass on the count
+stayed at 216 through 64 passes. The script then extracted and wrote ``6_1_fill.odb`` with the violations in place:
+
+::
+
+   eco_sat: routed, extracted, new paths: worst setup slack 353.5 ps, worst hold slack 12.0 ps
+   eco_sat: cells added: 285 logic
+   eco_sat: cells added: 39 flops
+   eco_sat: cells moved 0, removed 0, left unloaded 17
+   eco_sat: start nets whose wires were destroyed 130, new nets 324
+   eco_sat: start nets whose wiring changed in the end 222
+
+.. list-table:: Violations left by the detailed route (``eco_sat_route_drc.rpt``)
+   :header-rows: 1
+
+   * - Type
+     - Count
+   * - short
+     - 90
+   * - end-of-line keep-out
+     - 72
+   * - metal spacing
+     - 32
+   * - end-of-line spacing
+     - 18
+   * - cut spacing table
+     - 4
+
+Most of them lie in the south band between x = 100 and 130 µm and y = 0 and 60 µm, where ``u_regs`` sits and
+where the copied read multiplexer of STATUS bits 10 to 12 was placed among start cells that were already dense; many
+shorts pair a start net with an ``eco_sat_`` net on M2. Whole-design slack on the ECO's own extraction was +19.2 ps
+setup and +7.6 ps hold. A database with shorts cannot pass sign-off, so it was not judged.
+
+The next attempt should shrink the patch where it is crowded rather than route harder: give each changed read-data
+flop its old D net ORed with the STATUS term (about three cells a bit) in place of a copy of the whole multiplexer,
+reuse the existing clamp test of each stage where the netlists agree, and keep new cells off the sites next to start
+pins.
 
 Not run
 =======

@@ -22,12 +22,14 @@ frozen sources stay as they are, every RTL, model and bench change is a patch in
 eco-sat-src` applies to a copy, and `signoff/wse_engine_sat.toml` judges the result with the same limits and a
 `[frozen]` table. On the patched copy the function checks of that configuration pass (lock, design, bench, coverage
 100%, mutants, and 6 faults; commit 7dbf476 and later). The first trial of the ECO (run 20, `runs/20_sat_eco.rst`)
-added the 39 flops and 285 cells of the copied cones with no start cell moved, and its detailed route stopped on
-DRT-1231 at a pin of an untouched flop, so nothing of the layout, timing or decks of release 1.2 has been judged yet.
+added the 39 flops and 285 cells of the copied cones with no start cell moved. Its detailed route first stopped on
+DRT-1231 at a pin of an untouched flop, and on the second attempt ended with 216 violations (90 shorts), mostly where
+the copied read multiplexer crowds the `u_regs` band, so nothing of the layout, timing or decks of release 1.2 has
+been judged yet.
 Its plan is `runs/20_sat_eco_plan.rst` and its review `doc/design_review.rst` (SR-1 to SR-14).
 
-Open for release 1.2: the ECO's detailed route (a second attempt, which destroys the wires of a start cell whose pin
-the router reports without an access point and routes again, was running when these figures were written); the
+Open for release 1.2: a patch small enough to route where `u_regs` is dense (the read-data flops' old D nets ORed
+with the STATUS term instead of a copied multiplexer, run record "Run 20"); the
 new flops are off the scan chains, against the requirement of full scan; the goals on `cells_added` and
 `nets_rerouted` are not yet in the configuration; the sign-off run of the ECO database, its views, the DRC draws over
 the windows that hold the new cells and wires, the picture of the ECO, a clean `make signoff` in one invocation, the
