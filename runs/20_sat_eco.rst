@@ -141,3 +141,36 @@ The sign-off run of the ECO configuration beyond the function checks (equiv, rtl
 the views, the picture of the ECO, the DRC draws over the windows that hold the new cells, and a clean ``make
 signoff`` of release 1.2. The new flops are plain flops off the scan chains in this version, against the
 requirement of full scan (design review SR-7).
+
+Partial sign-off of the second attempt
+======================================
+
+Each with its own ``--out`` on run 20's ``base_eco_sat`` database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``--only``
+     - Verdict
+     - Items
+   * - ``frozen,equiv``
+     - FAIL
+     - equiv passed 6 of 6 (ECO netlist against the resynthesised patched RTL, scan_en held at 0). frozen passed
+       6 of 7: cells_added 324, moved 0, removed 0, resized 0, and clock_tree with the 39 new sinks under except;
+       it failed only because the except entry ``*u_arith.sat_flag*`` matched nothing (synthesis names that flop
+       ``out_saturated``), and the entry is now removed
+   * - ``timing``
+     - FAIL
+     - slack, corners, parasitics, electrical, sdc, constrained and exceptions passed (setup +32.6 ps, hold
+       +8.7 ps); clocks failed on clock-pin slew at TT: 94.8 ps against 60 ps at
+       ``g_stage[2].u_stage.u_arith.out_saturated$_SDFF_PN0_/CLK``, 34 of 13,965 pins over, because that flop was
+       hung on a leaf whose nearest flop of its unit lies 43.6 µm away
+   * - ``routing``
+     - FAIL
+     - Min_Area on M3 (1,340) and M4 (648) and two more: the script extracted parasitics before writing the
+       database, which drops the router's minimum-area patches
+
+``eco_sat.tcl`` now writes ``6_1_fill.odb`` before it extracts (commit after 6067fb9); that version ran end to end
+on ``base_eco`` with the detailed route skipped, and has not been run with routing. The clock-slew miss needs each
+new flop placed by its clock leaf or a leaf of its own; it is not fixed. Layout, decks and the full configuration
+were not run.

@@ -478,40 +478,6 @@ proc repair_new_paths {} {
   name_new
 }
 
-# Put delay cells in front of each new endpoint that misses the hold margin, one at a time
-set pad_index 0
-proc pad_hold {} {
-  set cells [get_lib_cells HB2xp67_ASAP7_75t_L]
-  set cell [lindex $cells 0]
-  unset_dont_use $cells
-  foreach pin $::endpoints {
-    set count 0
-    while {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN) && $count < 8} {
-      set name eco_sat_hold_$::pad_index
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      set delay ""
-      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set delay [$iterm getInst]
-        }
-      }
-      if {$delay eq "" || ![string match HB* [[$delay getMaster] getName]]} {
-        utl::error FLW 749 "eco_sat: no delay cell in front of [get_full_name $pin] after insert_buffer"
-      }
-      $delay rename $name
-      lappend ::added $name
-      dict set ::kinds $name "hold cells"
-      incr ::pad_index
-      incr count
-    }
-    puts [format "eco_sat: %s: %d delay cells, hold slack %.1f ps" [get_full_name $pin] $count \
-      [get_property $pin slack_min]]
-  }
-  set_dont_use $cells
-}
-
 # Destroy the wires of every net whose pins were added, moved, resized or released since the last call, then route
 # those nets globally
 set snapshot $before
@@ -576,17 +542,7 @@ proc route_detailed {report} {
   utl::error FLW 750 "eco_sat: detailed route stopped on pins without access points three times"
 }
 
-# Extract the routed database as the final report does, and time both corners on it
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/eco_sat.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_sat.spef
-  }
-}
-
-# First round on placement estimates
+# Repair on placement estimates, then route
 estimate_parasitics -placement
 report_new_paths "placed, estimated"
 repair_new_paths
@@ -595,21 +551,6 @@ report_displacement
 report_new_paths "repaired, estimated"
 route_global
 route_detailed $::env(REPORTS_DIR)/eco_sat_route_drc.rpt
-extract
-set clean [report_new_paths "routed, extracted"]
-
-# Second round on extracted parasitics, when the first left a miss on the new paths. The delay cells go in by hand,
-# because the resizer estimates again the nets that it changes and then no longer sees the extracted miss.
-if {!$clean} {
-  global_route -start_incremental
-  pad_hold
-  legalise
-  report_displacement
-  route_global
-  route_detailed $::env(REPORTS_DIR)/eco_sat_route_drc_2.rpt
-  extract
-  report_new_paths "rerouted, extracted"
-}
 
 # Look for V1 corners that the new wires may have made (flow/eco_v1_corner.tcl). No start cell may move for them.
 source $::env(DESIGN_HOME)/flow/eco_v1_corner.tcl
@@ -686,7 +627,19 @@ set destroyed_start [llength [lmap name [dict keys $destroyed] {expr {[dict exis
 puts "eco_sat: start nets whose wires were destroyed $destroyed_start, new nets [llength $new_nets]"
 puts "eco_sat: start nets whose wiring changed in the end [llength $rerouted]"
 
-# Hand the result to the final report of this variant
+# Hand the result to the final report of this variant. The database is written before extraction, which drops the
+# router's minimum-area patches from the wires.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "eco_sat: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# Extract the result as the final report does, and time the new paths on it at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_sat.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_sat.spef
+}
+if {![report_new_paths "routed, extracted"]} {
+  utl::warn FLW 751 "eco_sat: the new paths miss on extracted parasitics, and need another ECO pass"
+}
