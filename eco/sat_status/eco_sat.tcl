@@ -48,10 +48,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 }
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
 set wiring_before {}
+set pins_before {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set wiring_before [$net getName] [wiring $net]
+    dict set pins_before [$net getName] [net_pins $net]
   }
 }
 puts "eco_sat: [dict size $before] cells and [dict size $wiring_before] signal nets in the start database"
@@ -185,9 +190,18 @@ dict for {name master} $dead {
 puts "eco_sat: [dict size $dead] old cone cells unloaded and left in place"
 
 # Find each new cell's wanted spot by averaging the cells it connects to, with the start cells held. Of a start net
-# only the driver pulls, so that a new load of a wide net stays near its source.
+# only the driver pulls, so that a new load of a wide net stays near its source. A new flop's output pulls neither
+# way, so that each flop stays with the logic in front of it and a flag that crosses the die is a wire that repair
+# buffers (stage 3's flag runs from the east edge to the register file).
 set core [$block getCoreArea]
 set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set flop_outputs {}
+foreach flop $cone_flops {
+  set net [[[$block findInst [lindex $flop 0]] findITerm QN] getNet]
+  if {$net ne "NULL"} {
+    dict set flop_outputs [$net getName] 1
+  }
+}
 set anchors {}
 set links {}
 foreach name $added {
@@ -197,6 +211,9 @@ foreach name $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {[dict exists $flop_outputs [$net getName]]} {
       continue
     }
     set start_net [dict exists $wiring_before [$net getName]]
@@ -241,11 +258,18 @@ for {set pass 0} {$pass < 50} {incr pass} {
   }
 }
 foreach name $added {
+  if {[llength [dict get $anchors $name]] == 0 && [llength [dict get $links $name]] == 0} {
+    utl::warn FLW 752 "eco_sat: $name connects to nothing placed and starts at the core's centre"
+  }
   set inst [$block findInst $name]
   lassign [dict get $spots $name] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# Keep one free site on each side of every new cell. Abutting a start cell, a new one can leave the router without
+# an access point on the start pin beside it (DRT-1231).
+set_placement_padding -instances [get_cells [lmap name $added {string map {\\ {}} $name}]] -left 1 -right 1
 
 # Legalise the new cells only: every start cell is LOCKED, so that it keeps its place and its wires
 proc legalise {} {
@@ -324,8 +348,8 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Clock each new flop from the leaf that serves the nearest start flop of its own module on the same free-running
-# branch, widening the module one level at a time when it has none
+# Clock each new flop from the leaf net that serves the nearest start flop on the same free-running branch. The
+# nearest flop of the same module can lie 40 um away, which breaks the clock-pin slew limit.
 set sinks_of {}
 set leaves {}
 dict for {name clock} $flop_clocks {
@@ -340,27 +364,19 @@ dict for {name clock} $flop_clocks {
   }
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  set scope $name
   set nearest ""
-  while {$nearest eq ""} {
-    set cut [string last . $scope]
-    set scope [expr {$cut < 0 ? "" : [string range $scope 0 [expr {$cut - 1}]]}]
-    set best -1
-    foreach sink [dict get $sinks_of $clock] {
-      lassign $sink other net
-      if {$scope ne "" && [string first "$scope." [$other getName]] != 0} {
-        continue
-      }
-      lassign [$other getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$best < 0 || $distance < $best} {
-        set best $distance
-        set nearest $sink
-      }
+  set best -1
+  foreach sink [dict get $sinks_of $clock] {
+    lassign $sink other net
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $sink
     }
-    if {$scope eq "" && $nearest eq ""} {
-      utl::error FLW 743 "eco_sat: no free-running $source flop for $name"
-    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 743 "eco_sat: no free-running $source flop for $name"
   }
   lassign $nearest other net
   [$inst findITerm CLK] connect $net
@@ -370,10 +386,32 @@ dict for {name clock} $flop_clocks {
 }
 puts "eco_sat: [dict size $flop_clocks] new flops on [dict size $leaves] clock leaf nets"
 
-# Hold every start cell and net, so that repair works on the new paths only. What the start database already held
-# stays held. The changed registers stay free, because hold repair stops (RSZ-3009) on a net whose only load is held,
-# and any resize of them is undone after repair.
+# Swap the new flops for scan flops and stitch them into the chains of their clocks
+source $::env(DESIGN_HOME)/eco/sat_status/scan_insert.tcl
+scan_insert [dict keys $flop_clocks]
+
+# Hold every start cell and start net, so that repair works on the new paths only. A start net that lost a load (a
+# scan link that now ends at a new flop, an old read-data input) stays free, so that repair can buffer its new
+# branch for slew and hold. A start net that only gained a load stays held: placement estimates overstate its slew
+# (stage 3's enable copy 6 reads 183 ps extracted in the start database and 329 ps estimated with its new load), and
+# buffering the enable copies would slow their clock-gate paths. What the
+# start database already held stays held. The changed registers stay free, because hold repair stops (RSZ-3009) on a
+# net whose only load is held, and any resize of them is undone after repair.
 set changed_registers [lmap change $cone_reconnect {lindex $change 0}]
+set repinned {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name]} {
+    set pins [net_pins $net]
+    foreach pin [dict get $pins_before $name] {
+      if {[lsearch -exact -sorted $pins $pin] < 0} {
+        dict set repinned $name 1
+        break
+      }
+    }
+  }
+}
+puts "eco_sat: [dict size $repinned] start nets lost a load and stay free during repair"
 set held_before {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -395,7 +433,8 @@ proc hold_start {hold} {
     }
   }
   foreach net [$::block getNets] {
-    if {[dict exists $::wiring_before [$net getName]] && ![dict exists $::held_before [$net getName]]} {
+    set name [$net getName]
+    if {[dict exists $::wiring_before $name] && ![dict exists $::held_before $name] && ![dict exists $::repinned $name]} {
       $net setDoNotTouch $hold
     }
   }

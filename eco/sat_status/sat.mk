@@ -36,17 +36,20 @@ eco-sat-synth: eco-sat-src
 	@echo "eco-sat-synth: $(SAT_RESULTS)/1_2_yosys.v"
 
 # Copy the changed registers' fan-in cones from the patched netlist into release 1.1's routed database, then rebuild
-# the final report and GDS of the variant. The netlists go to JSON for cone_patch.py, which proves with the cells'
-# Liberty functions any unchanged register whose cone reads other registers than before. The SRAM's Liberty is read
-# for its pins only, since Yosys reads its buses in -lib mode alone.
+# the final report and GDS of the variant. The netlists go to JSON for cone_patch.py, which reuses every start net
+# that it proves equal to a net of the new cones, and proves any unchanged register whose cone reads other registers
+# than before, both with the cells' Liberty functions. The start netlist is the routed database's own, so that each
+# reused net is there by name. The SRAM's Liberty is read for its pins only, since Yosys reads its buses in -lib mode
+# alone.
 SAT_CELL_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 SAT_LIBERTY := $(SAT_CELL_LIBERTY) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
 eco-sat:
 	test -f $(SAT_START)/6_final.odb
+	test -f $(SAT_START)/6_final.v
 	test -f $(SAT_RESULTS)/1_2_yosys.v
 	mkdir -p $(SAT_BUILD)
-	yosys -q -p "read_liberty -lib $(SAT_LIBERTY); read_verilog $(SAT_START)/1_2_yosys.v; write_json $(SAT_BUILD)/start.json"
+	yosys -q -p "read_liberty -lib $(SAT_LIBERTY); read_verilog $(SAT_START)/6_final.v; write_json $(SAT_BUILD)/start.json"
 	yosys -q -p "read_liberty -lib $(SAT_LIBERTY); read_verilog $(SAT_RESULTS)/1_2_yosys.v; \
 	  write_json $(SAT_BUILD)/patched.json"
 	python3 $(SAT_DIR)/cone_patch.py $(SAT_BUILD)/start.json $(SAT_BUILD)/patched.json $(SAT_BUILD)/cone.tcl \
