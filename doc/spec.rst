@@ -766,6 +766,12 @@ latch (``DLLx1``, open while its clock is low) clocked from the driver of the
 last core_clk flop. The latch holds that bit until the falling edge, so the
 axi_clk flop captures it safely whatever the skew between the two trees.
 
+Release 1.2's ECO keeps these chains and inserts its 39 new flops into them as
+SDFH cells, each into a chain of its own clock at the nearest link whose next
+flop shares its clock leaf, among the chains that may still grow. The chains
+stay balanced to within one flop (1,745 or 1,746 flops at ``STAGES`` = 3), and
+the three ``saturated_q`` flops join the axi_clk part of a chain.
+
 Power grid and IR drop
 ======================
 

@@ -70,3 +70,21 @@ eco-sat-picture:
 	  xvfb-run -a openroad -no_init -no_splash -gui $(SAT_DIR)/eco_picture.tcl
 	convert $(SAT_BUILD)/eco_sat_full.png -colors 16 $(SAT_BUILD)/eco_sat.png
 	@echo "eco-sat-picture: $(SAT_BUILD)/eco_sat.png"
+
+.PHONY: eco-sat-drc-draws eco-sat-drc-coverage
+
+# Further draws of the sign-off DRC windows on the ECO layout, one --out each, since a run empties its folder
+SAT_DRC_SEEDS ?= 2 3 4 5
+SAT_DRC_DRAWS := build/signoff/wse_engine_sat $(foreach seed,$(SAT_DRC_SEEDS),build/signoff/sat_drc_seed$(seed))
+
+eco-sat-drc-draws:
+	@for seed in $(SAT_DRC_SEEDS); do \
+	  signoff run $(SAT_CONFIG) --only drc --seed $$seed --out build/signoff/sat_drc_seed$$seed || exit 1; \
+	done
+
+# Show which windows that hold the ECO's new cells, new nets and rerouted nets a passing draw has judged. The first
+# draw is the one of the last full sign-off run of the configuration.
+eco-sat-drc-coverage:
+	ROUTED_ODB=$(SAT_RESULTS)/6_final.odb CHANGES=$(WORK_HOME)/reports/asap7/wse_engine/$(SAT_VARIANT)/eco_sat_changes.txt \
+	  OBJECTS=$(CURDIR)/$(SAT_BUILD)/drc_objects.tsv $(OPENROAD) $(SAT_DIR)/drc_objects.tcl
+	$(or $(PYTHON_EXE),python3) $(SAT_DIR)/drc_coverage.py $(SAT_RESULTS)/6_final.gds $(SAT_BUILD)/drc_objects.tsv $(SAT_DRC_DRAWS)
