@@ -324,11 +324,14 @@ of that reading. SR-14 comes from the fault runs of the bench. The tests named
        break a target, capture unknown values in a scan test and come out of a
        scan test holding arbitrary flags.
      - error
-     - Not yet fixed. The first version of the ECO leaves the 39 flops off
-       the chains; they are to be stitched into the nearest chains of their
-       clock with the lengths kept within one flop of each other.
+     - Fixed in the second version of the ECO: ``scan_insert.tcl`` swaps
+       the 39 flops for SDFH cells and stitches each into a chain of its own
+       clock, with the lengths kept within one flop (1,745 or 1,746).
+       On a copy of run 20's ECO database with the stitch applied, the scan
+       shift passed on all 8 chains (13,963 flops), and failed with one link
+       left open and with one new flop's SE left open.
      - ``make scan-shift`` on the ECO database
-     - open (run 20)
+     - fixed (7d1076c); the shift on run 21's database is in its record
    * - SR-8
      - New sinks on existing clock leaves can raise their slew and move the
        arrival of the flops already there, and the frozen check does not see

@@ -1,0 +1,89 @@
+=====================================================
+Run 21: release 1.2's second ECO version and its build
+=====================================================
+
+Run 20's patch copied each changed register's whole fan-in cone and did not route where ``u_regs`` is dense (record
+"Run 20"). The second version of the ECO (commit 7d1076c) changes how the cones are found, where the new cells go,
+how the new flops are clocked, and puts the new flops on the scan chains (plan record "Release 1.2 ECO plan").
+
+Second version of the patch
+===========================
+
+``cone_patch.py`` now reads the start netlist from the routed database (``base_eco/6_final.v``), simulates both
+netlists on 4,096 random words with the cells' Liberty functions, and reuses each start net whose value equals a
+net of the new cones (or its complement, through one new inverter). Every reused pair is proved equal with Yosys
+``equiv_simple`` before it is used; none was refused. Buffers of the resynthesised netlist are not copied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 20
+     - Second version
+   * - new combinational cells
+     - 285 (80 synthesis buffers)
+     - 123 (2 inverters), on 66 reused start nets
+   * - new cells in ``u_regs`` (three sticky flops and three read-data bits)
+     - 80
+     - 19
+   * - old cone cells left unloaded in place
+     - 17
+     - 7
+   * - nets whose wires were destroyed for rerouting
+     - 449
+     - 251 without scan, 277 with scan
+
+The placement now keeps one free site on each side of a new cell, and a new flop's output pulls neither way, so
+stage 3's flag flop stays in its stage and the wire to ``u_regs`` is buffered by repair. Each new flop is clocked
+from the leaf net that serves the nearest start flop on a free-running branch: the 39 flops sit 0.6 to 3.3 µm from
+a flop of their leaf, against up to 43.6 µm in run 20. ``scan_insert.tcl`` swaps the new flops for SDFH cells and
+stitches them into the chains (1,740 or 1,741 flops before, 1,745 or 1,746 after). A start net that lost a load (the
+scan links that now end at a new flop, the old read-data inputs; 17 nets) stays free during repair, so repair
+buffered the one scan link whose new branch broke the slew limit on placement estimates (two buffers).
+
+Run 20c: the first trial of the second version
+==============================================
+
+The scripts of 7d1076c without scan ran on run 20's rebuild of release 1.1 (the dev build). After placement the
+new paths had +261.5 ps of setup slack and +16.4 ps of hold slack on estimated parasitics, and the detailed route
+converged in five passes (774, 153, 132, 2 and 0 violations) in 32 minutes at a peak of 27.7 GB. The run then
+stopped with signal 11 in ``global_route -end_incremental``: the ECO script had been edited while it ran, and
+OpenROAD reads its script command by command, so it went on at the wrong place of the changed file. Nothing was
+written and nothing was judged. The lesson is kept in the flow notes of this record: a running script is never
+edited. The scan version was then run up to the detailed route only (4 threads), to check the stitching and the
+repair of the freed nets.
+
+Run 21: make signoff of 7d1076c
+===============================
+
+``make signoff`` of a clean clone of 7d1076c, ``build/`` linked to an empty cache folder, on 8 threads, started at
+01:50 UTC. Its steps so far (``build/flow/stage_times.txt``): flow to GDS 158.4 minutes, release 1.1's ECO 59.8,
+views 6.9, sign-off run 27.8; the release 1.2 branch started at 05:28 with the synthesis of the patched copy and its
+ECO at 05:32. The minutes are longer than run 19's because CI, a DRC draw and the trial of the scan stitch shared the
+machine during the flow, and the release 1.2 ECO during release 1.1's sign-off run.
+
+Release 1.1's part repeated run 19: the detailed route's passes ended with 17,782, 1,948, 772, 9, 1, 1 and 0
+violations, the ECO's with 347, 35, 34 and 0, and release 1.1's sign-off run inside ``make signoff`` gave SIGNOFF
+PASS, 30 passed (lock, frozen, antenna and levels not applicable).
+
+In the release 1.2 branch, ``cone_patch.py`` wrote the same edit list as the trial, byte for byte (123 cells on 66
+proved start nets, 39 flops, 3 reconnected read-data pins), and ``scan_insert.tcl`` stitched the 39 flops:
+
+::
+
+   scan_insert: chain lengths before 1741 1741 1741 1741 1740 1740 1740 1740
+   scan_insert: chain lengths after 1745 1745 1746 1746 1746 1745 1745 1745
+   eco_sat: 17 start nets lost a load and stay free during repair
+   eco_sat: wires of 277 nets destroyed
+
+At the time of writing, the ECO's detailed route was in its first pass (608 violations at 70%). The rest of the run
+(the ECO's result, views, the sign-off run of ``signoff/wse_engine_sat.toml`` and the own checks on the ECO
+database) is not yet known, and nothing of release 1.2's layout has been judged.
+
+Not run
+=======
+
+The further DRC draws over the windows of the new cells and wires, the picture of the ECO, the views of release 1.2
+in ``views/release_1.2/``, ``signoff run --record`` and ``--release`` of the ECO configuration. The DRC coverage
+script (``make eco-sat-drc-coverage``) was run once on a draw of release 1.1's layout with a list of another
+layout's objects, where it failed as it should, since one draw judges 80 of the 400 windows.

@@ -16,24 +16,29 @@ M8 and M9 are left out, because their straps cover more than half of the die. Re
 
 ## Status
 
-Release 1.2 is in work and **not signed off, not built and not tagged**. It adds one sticky saturation flag per stage
-to STATUS (bits 12:10, specification section Saturation flags) as an ECO on release 1.1's routed database: the
-frozen sources stay as they are, every RTL, model and bench change is a patch in `eco/sat_status/` that `make
-eco-sat-src` applies to a copy, and `signoff/wse_engine_sat.toml` judges the result with the same limits and a
-`[frozen]` table. On the patched copy the function checks of that configuration pass (lock, design, bench, coverage
-100%, mutants, and 6 faults; commit 7dbf476 and later). The first trial of the ECO (run 20, `runs/20_sat_eco.rst`)
-added the 39 flops and 285 cells of the copied cones with no start cell moved. Its detailed route first stopped on
-DRT-1231 at a pin of an untouched flop, and on the second attempt ended with 216 violations (90 shorts), mostly where
-the copied read multiplexer crowds the `u_regs` band, so nothing of the layout, timing or decks of release 1.2 has
-been judged yet.
+Release 1.2 is in work and **not signed off and not tagged**. It adds one sticky saturation flag per stage to STATUS
+(bits 12:10, specification section Saturation flags) as an ECO on release 1.1's routed database: the frozen sources
+stay as they are, every RTL, model and bench change is a patch in `eco/sat_status/` that `make eco-sat-src` applies
+to a copy, and `signoff/wse_engine_sat.toml` judges the result with the same limits, a `[frozen]` table and goals on
+the cells added, moved and removed and the nets rerouted. On the patched copy the function checks of that
+configuration pass (lock, design, bench, coverage 100%, mutants, and 6 faults; commit 7dbf476 and later).
+
+The ECO's second version (7d1076c, `runs/21_release12_build.rst`) reuses every start net that it proves equal to a
+net of the new logic, so it adds 123 cells and 39 flops where run 20's first version added 285 cells and did not
+route in the `u_regs` band. It keeps a free site beside each new cell, clocks each new flop from the nearest leaf,
+and stitches the new flops into the eight scan chains (1,745 or 1,746 flops each). Its first trial (run 20c, without
+scan) routed clean in five passes and was then lost to a script edited while it ran. Run 21, a clean `make signoff`
+of 7d1076c in one invocation, rebuilt release 1.1 with the same counts as run 19 and judged it again with SIGNOFF
+PASS (30 passed); at the time of this README its release 1.2 branch was still routing the ECO (the cone list equals
+the trial's: 123 cells on 66 proved start nets, 39 flops, chains of 1,745 and 1,746 flops), so nothing of release
+1.2's layout has been judged yet.
 Its plan is `runs/20_sat_eco_plan.rst` and its review `doc/design_review.rst` (SR-1 to SR-14).
 
-Open for release 1.2: a patch small enough to route where `u_regs` is dense (the read-data flops' old D nets ORed
-with the STATUS term instead of a copied multiplexer, run record "Run 20"); the
-new flops are off the scan chains, against the requirement of full scan; the goals on `cells_added` and
-`nets_rerouted` are not yet in the configuration; the sign-off run of the ECO database, its views, the DRC draws over
-the windows that hold the new cells and wires, the picture of the ECO, a clean `make signoff` in one invocation, the
-release run and tag v1.2. Five mutants of release 1.1's logic that extra draws left alive are argued to be
+Open for release 1.2: the end of run 21 (ECO route, views, sign-off run of `signoff/wse_engine_sat.toml`, the own
+checks on the ECO database); the views in `views/release_1.2/` and `signoff run --record` and `--release`, for which
+`signoff/pending` holds the two rows; the DRC draws over the windows of the new cells and wires (`make
+eco-sat-drc-draws eco-sat-drc-coverage`), the picture of the ECO and tag v1.2. The goal on `nets_rerouted` is
+bounded by run 20's figure, since the router's reach in an incremental route was not predicted. Five mutants of release 1.1's logic that extra draws left alive are argued to be
 equivalent (`runs/20_sat_eco.rst`), by reasoning and simulation, not by proof.
 
 Release 1.1 is commit 764a50b (tag v1.1), and it is **signed off**: `signoff run signoff/wse_engine.toml --release`
@@ -106,13 +111,14 @@ that depend on the RTL only are the same for both.
 | detailed route | 0 violations | 0 (7 passes, 45.8 min on 8 threads; ECO 4 passes) | 0 (4 passes, 84.5 min) | flow logs |
 | DRC, LVS | 0 | 0, pass | 0, pass | sign-off run |
 | `make signoff` | for information | 139.2 min in one invocation: flow to GDS 89.5, ECO 33.2, views 2.6, sign-off run 8.7, own checks 5.0 (run 18 on the earlier machine: 240.7) | 211.8 min in the flow logs; 350.7 min for a clean `make signoff` of 0c28f6c | `make stage-times`, `runs/19_release.rst` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,092 s, passed (d62bbbb, with release 1.2's function checks beside release 1.1's, and an ECO run sharing the machine); 700 s at 764a50b | 1,164 s, passed (91177c2) | `.ci/run` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,558 s, passed (fcb5eaf, with release 1.2's function checks beside release 1.1's, and run 21's detailed route sharing the machine); 1,092 s at d62bbbb; 700 s at 764a50b | 1,164 s, passed (91177c2) | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
 `runs/09_power_grid.rst`, the hold classes in `runs/10_hold_volume.rst`, run 12's slow detailed route in
 `runs/12_release.rst`, the scan window in `runs/13_scan_order.rst`, release 1.0's build in `runs/14_release.rst`
 and power split in `runs/14_power_split.rst`, and release 1.1's trial tree in `runs/15_clock_power.rst`, release 1.1's first build and its ECO in `runs/16_release11_build.rst`, and release 1.1's build
-and release run in `runs/19_release.rst`.
+and release run in `runs/19_release.rst`, and release 1.2's ECO trials and build in `runs/20_sat_eco.rst` and
+`runs/21_release12_build.rst`.
 
 ## Tools
 
@@ -130,7 +136,7 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, results in `build/flow/results/asap7/wse_engine/base` |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
 | `make eco` | slew, hold and setup repair on the extracted routed database, the V1-corner moves (`flow/eco_v1_corner.tcl`), rerouted, in `FLOW_VARIANT=base_eco` |
-| `make signoff` | a clean rebuild to GDS, one ECO pass and the views, then `signoff run` on the ECO result and the project's own checks, with the start of each step in `build/flow/stage_times.txt`; beside release 1.1's views and checks it runs release 1.2's synthesis, ECO, views and sign-off run (`build/flow/eco_sat_signoff.log`, steps in `build/flow/stage_times_sat.txt`), then release 1.2's own checks. Until release 1.2's ECO routes, this target fails in that branch; release 1.1 is rebuilt from tag v1.1 |
+| `make signoff` | a clean rebuild to GDS, one ECO pass and the views, then `signoff run` on the ECO result and the project's own checks, with the start of each step in `build/flow/stage_times.txt`; beside release 1.1's views and checks it runs release 1.2's synthesis, ECO, views and sign-off run (`build/flow/eco_sat_signoff.log`, steps in `build/flow/stage_times_sat.txt`), then release 1.2's own checks |
 | `make resume-signoff` | the same steps without the clean, from the last stage that is up to date |
 | `make stage-times` | the time of each flow step from its log and of each `make signoff` step from its stamps |
 | `make power-split` | the sign-off run's per-instance power split into groups (clock tree by level, gates, registers, SRAMs, leakage by Vt) |
@@ -142,6 +148,7 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make eco-sat-src` | release 1.2: the frozen sources copied to `build/eco/sat_status/src` with the patches of `eco/sat_status/` applied |
 | `make sat-function` | release 1.2: the function checks of `signoff/wse_engine_sat.toml` on the patched copy (part of `make ci`) |
 | `make eco-sat-synth`, `make eco-sat`, `make eco-sat-views`, `make eco-sat-picture` | release 1.2: synthesis of the patched copy, the ECO on `base_eco/6_final.odb` into `FLOW_VARIANT=base_eco_sat`, its views in `build/eco/sat_status/views`, and the picture of its new cells |
+| `make eco-sat-drc-draws`, `make eco-sat-drc-coverage` | release 1.2: further `--seed` draws of the DRC windows, and which windows holding the ECO's cells and wires a passing draw has judged |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
