@@ -76,9 +76,47 @@ proved start nets, 39 flops, 3 reconnected read-data pins), and ``scan_insert.tc
    eco_sat: 17 start nets lost a load and stay free during repair
    eco_sat: wires of 277 nets destroyed
 
-At the time of writing, the ECO's detailed route was in its first pass (608 violations at 70%). The rest of the run
-(the ECO's result, views, the sign-off run of ``signoff/wse_engine_sat.toml`` and the own checks on the ECO
-database) is not yet known, and nothing of release 1.2's layout has been judged.
+The ECO's detailed route converged in five passes (1,082, 253, 231, 12 and 0 violations), slower than the trial's
+because release 1.1's own checks shared the machine. The ECO's own count and its timing on its own extraction:
+
+::
+
+   eco_sat: cells added: 2 buffers for slew and timing
+   eco_sat: cells added: 123 logic
+   eco_sat: cells added: 39 flops
+   eco_sat: cells moved 0, removed 0, left unloaded 7
+   eco_sat: start nets whose wires were destroyed 113, new nets 164
+   eco_sat: start nets whose wiring changed in the end 215
+   eco_sat: routed, extracted, new paths: worst setup slack 269.1 ps, worst hold slack 16.7 ps
+   worst slack max 19.1
+   worst slack min 8.6
+
+Two nets break the 320 ps slew limit on that extraction (14 pins in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst slew
+     - Cause
+   * - the scan link from start hold cell ``hold7638`` to ``g_stage[2].u_stage.u_arith.range_flags[5]``/SI
+     - 437.4 ps
+     - the link now reaches a new flop far from its old end; on placement estimates it was inside the limit, so
+       repair buffered only the other long link (``window_range``), and the ECO repairs nothing after extraction
+   * - stage 3's enable copy 6 (``u_stall.g_stage[2].g_copy[6].copy``, driven by the start inverter
+       ``_63988_``, INVx1), to six clock-gate enables and two new cells
+     - 337.5 ps
+     - the net gained two loads of the range-delay enables and was rerouted; it stayed held through repair,
+       because placement estimates had overstated such nets' slew in the trial (183 ps extracted in the start
+       database)
+
+Both will fail the sign-off run's electrical check. The fix is a repair round on the ECO's own extraction, as the
+plan's step "extract, repair only the new paths" asks: free the start nets that the ECO touched and that break a
+limit on extraction, buffer them and the new nets, legalise the new buffers and route again incrementally. The
+enable copy's buffer adds delay to six clock-gate enable paths, whose slack the sign-off run must then show.
+
+The rest of the run (views, the sign-off run of ``signoff/wse_engine_sat.toml`` and the own checks on the ECO
+database) had not ended when this record was written.
 
 Not run
 =======
