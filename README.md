@@ -29,12 +29,14 @@ route in the `u_regs` band. It keeps a free site beside each new cell, clocks ea
 and stitches the new flops into the eight scan chains (1,745 or 1,746 flops each). Its first trial (run 20c, without
 scan) routed clean in five passes and was then lost to a script edited while it ran. Run 21, a clean `make signoff`
 of 7d1076c in one invocation, rebuilt release 1.1 with the same counts as run 19 and judged it again with SIGNOFF
-PASS (30 passed); at the time of this README its release 1.2 branch was still routing the ECO (the cone list equals
-the trial's: 123 cells on 66 proved start nets, 39 flops, chains of 1,745 and 1,746 flops), so nothing of release
-1.2's layout has been judged yet.
+PASS (30 passed). Its release 1.2 ECO routed clean in five passes with 164 cells added (123 logic, 39 flops, 2
+buffers) and none moved or removed, chains of 1,745 and 1,746 flops, but two nets break the 320 ps slew limit on the
+ECO's own extraction (a scan link at 437 ps and stage 3's enable copy 6 at 337 ps), so a repair round on the
+extraction is still needed. The sign-off run of release 1.2 had not ended when this README was written, so nothing
+of release 1.2's layout has been judged by the sign-off command yet.
 Its plan is `runs/20_sat_eco_plan.rst` and its review `doc/design_review.rst` (SR-1 to SR-14).
 
-Open for release 1.2: the end of run 21 (ECO route, views, sign-off run of `signoff/wse_engine_sat.toml`, the own
+Open for release 1.2: the repair round on the ECO's extraction for the two slew misses; the end of run 21 (ECO route, views, sign-off run of `signoff/wse_engine_sat.toml`, the own
 checks on the ECO database); the views in `views/release_1.2/` and `signoff run --record` and `--release`, for which
 `signoff/pending` holds the two rows; the DRC draws over the windows of the new cells and wires (`make
 eco-sat-drc-draws eco-sat-drc-coverage`), the picture of the ECO and tag v1.2. The goal on `nets_rerouted` is
