@@ -115,13 +115,43 @@ plan's step "extract, repair only the new paths" asks: free the start nets that 
 limit on extraction, buffer them and the new nets, legalise the new buffers and route again incrementally. The
 enable copy's buffer adds delay to six clock-gate enable paths, whose slack the sign-off run must then show.
 
-The rest of the run (views, the sign-off run of ``signoff/wse_engine_sat.toml`` and the own checks on the ECO
-database) had not ended when this record was written.
+Release 1.2's sign-off run
+==========================
+
+The views were written, and ``signoff run signoff/wse_engine_sat.toml`` inside ``make signoff`` ended:
+
+::
+
+   SIGNOFF FAIL wse_engine_sat (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings,
+   frozen, power, ir, parasitics, electrical, goals; open: rebuilt, record; not applicable: lock, antenna, levels
+   figures: ... cell_area_um2=10533 wire_length_um=3.6317e+05 ... setup_slack_ns=0.028214 hold_slack_ns=0.004123
+
+Passed: placement, size, grid, design, macros, bench, coverage, corners, slack (36 of 36), lvs, exceptions,
+constrained, clocks (16 of 16, so the clock-pin slew miss of run 20 is gone), sdc, mutants, routing (6 of 6, so the
+minimum-area patches of run 20 are kept), drc (its default draw of 80 windows) and faults. Lock is not applicable
+in a clone outside the project's folder, and rebuilt and record are the two pending rows.
+
+Nine of the failures have one cause. ``cone_patch.py`` gave each new inverter and its output net the same name
+(``eco_sat_inverted_0`` and ``_1``, the two complemented start nets), so Yosys stops on the final netlist
+("Cannot add cell `\eco_sat_inverted_0' because a signal with the same name was already created"), which fails
+equiv, rtl, structure, crossings, frozen, power, ir and gatesim, and the goals that need their figures. The SPEF maps
+both names to one index, so the parasitics check finds the two nets without parasitics. ``cone_patch.py`` now names
+the cells ``eco_sat_inverter_N``; on the dev build's netlists its edit list is otherwise unchanged, and the fix has
+not yet run through an ECO.
+
+Electrical fails on the two slew misses above, at SS in both modes (14 pins over, worst 437.3 ps at
+``g_stage[2].u_stage.u_arith.range_flags[5]``/SI against 320 ps).
+
+Hold slack fell from +8.7 ps (release 1.1) to +4.1 ps, at SS in both modes, from ``scan_in[3]`` to the SI of a start
+flop of stage 2; setup slack from +34.1 to +28.2 ps. Neither path was traced; both still pass.
+
+The own checks on the ECO database (``make eco-sat-checks``) ran after this record was written and are not in it.
 
 Not run
 =======
 
-The further DRC draws over the windows of the new cells and wires, the picture of the ECO, the views of release 1.2
-in ``views/release_1.2/``, ``signoff run --record`` and ``--release`` of the ECO configuration. The DRC coverage
+The repair round on the ECO's extraction, a new ECO with the renamed inverters, the further DRC draws over the
+windows of the new cells and wires, the picture of the ECO, the views of release 1.2 in ``views/release_1.2/``,
+``signoff run --record`` and ``--release`` of the ECO configuration. The DRC coverage
 script (``make eco-sat-drc-coverage``) was run once on a draw of release 1.1's layout with a list of another
 layout's objects, where it failed as it should, since one draw judges 80 of the 400 windows.

@@ -48,4 +48,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 20,2026-12-22,ceecce2 base; release 1.2 ECO scripts uncommitted at the run,eco (release 1.2),,,,,,,,"release 1.1 database rebuilt equal to run 19; release 1.2 ECO: 39 flops and 285 cone cells added, 0 start cells moved, 449 nets unrouted; new paths +332.7 ps setup and +12.5 ps hold on estimated parasitics; detailed route stopped in its third pass on DRT-1231 (SI pin of an untouched start flop without access point); not judged by sign-off"
 20b,2026-12-22,2e34dd1 (ECO retry on DRT-1231),eco (release 1.2),,,7.6,,216,,,"second attempt: DRT-1231 retried once; detailed route stuck at 216 violations (90 shorts, 72 EOL keep-out, 32 spacing, 18 EOL spacing, 4 cut spacing) for 64 passes, mostly in the u_regs band; new paths +353.5 ps setup, +12.0 ps hold, whole design +19.2 / +7.6 ps on the ECO extraction; 324 cells added, 0 moved, 0 removed; 222 start nets rewired; not judged by sign-off"
 20c,2026-12-23,7d1076c scripts before commit (second ECO version without scan),eco (release 1.2),,,,,0,,,"second ECO version: 123 cone cells on 66 reused start nets (proved equal) and 39 flops, 0 start cells moved; new paths +261.5 ps setup and +16.4 ps hold on estimated parasitics; detailed route converged in 5 passes (774 153 132 2 0) in 32 min, 27.7 GB peak; the run then crashed (signal 11 in global_route -end_incremental) because the ECO script was edited while it ran; nothing written, not judged"
-21,2026-12-23,7d1076c (clean make signoff),signoff (in progress),34.1,0,8.7,0,0,10508,,"release 1.1 part: same route counts as run 19 (17782 1948 772 9 1 1 0; ECO 347 35 34 0), SIGNOFF PASS 30 passed inside make signoff; release 1.2 branch: 123 cone cells on 66 proved start nets and 39 scan flops (chains 1745 or 1746), 277 nets rerouted by the ECO; ECO detailed route still running when recorded"
+21,2026-12-23,7d1076c (clean make signoff),signoff,28.2,0,4.1,0,0,10533,,"release 1.2 sign-off run SIGNOFF FAIL 18 passed (an inverter named like its net stops Yosys: equiv rtl structure crossings frozen power ir gatesim goals parasitics; two slew misses 437 and 337 ps: electrical); ECO routed in 5 passes (1082 253 231 12 0), 164 cells added, 0 moved, 0 removed; release 1.1 part: same route counts as run 19 (17782 1948 772 9 1 1 0; ECO 347 35 34 0), SIGNOFF PASS 30 passed inside make signoff; release 1.2 branch: 123 cone cells on 66 proved start nets and 39 scan flops (chains 1745 or 1746), 277 nets rerouted by the ECO"

@@ -462,7 +462,9 @@ def main():
         lines.append("lappend cone_cells " + tcl([f"eco_sat_{clean(cell)}", data["type"], pins]))
         kinds[data["type"]] += 1
     for start_bit, net in sorted(inverters.items(), key=lambda item: item[1]):
-        lines.append("lappend cone_cells " + tcl([net, INVERTER, ["A", start_reference(start_bit), "Y", ["net", net]]]))
+        # Name the cell apart from its net: with one name for both, the extracted SPEF left the net unannotated
+        cell = net.replace("eco_sat_inverted_", "eco_sat_inverter_")
+        lines.append("lappend cone_cells " + tcl([cell, INVERTER, ["A", start_reference(start_bit), "Y", ["net", net]]]))
         kinds[INVERTER] += 1
     for base in new_registers:
         name = patched.flops[base]

@@ -32,12 +32,14 @@ of 7d1076c in one invocation, rebuilt release 1.1 with the same counts as run 19
 PASS (30 passed). Its release 1.2 ECO routed clean in five passes with 164 cells added (123 logic, 39 flops, 2
 buffers) and none moved or removed, chains of 1,745 and 1,746 flops, but two nets break the 320 ps slew limit on the
 ECO's own extraction (a scan link at 437 ps and stage 3's enable copy 6 at 337 ps), so a repair round on the
-extraction is still needed. The sign-off run of release 1.2 had not ended when this README was written, so nothing
-of release 1.2's layout has been judged by the sign-off command yet.
+extraction is still needed. Its sign-off run gave **SIGNOFF FAIL** (18 passed; slack, clocks, routing, drc and lvs
+among them): the two slew misses fail electrical, and one new inverter that bears its output net's name stops Yosys
+on the final netlist, which fails equiv, rtl, structure, crossings, frozen, power, ir, gatesim and the goals that need
+their figures. `cone_patch.py` now names those cells apart (not yet run through an ECO).
 Its plan is `runs/20_sat_eco_plan.rst` and its review `doc/design_review.rst` (SR-1 to SR-14).
 
-Open for release 1.2: the repair round on the ECO's extraction for the two slew misses; the end of run 21 (ECO route, views, sign-off run of `signoff/wse_engine_sat.toml`, the own
-checks on the ECO database); the views in `views/release_1.2/` and `signoff run --record` and `--release`, for which
+Open for release 1.2: the repair round on the ECO's extraction for the two slew misses, and a new clean `make
+signoff` with it and the renamed inverters; the views in `views/release_1.2/` and `signoff run --record` and `--release`, for which
 `signoff/pending` holds the two rows; the DRC draws over the windows of the new cells and wires (`make
 eco-sat-drc-draws eco-sat-drc-coverage`), the picture of the ECO and tag v1.2. The goal on `nets_rerouted` is
 bounded by run 20's figure, since the router's reach in an incremental route was not predicted. Five mutants of release 1.1's logic that extra draws left alive are argued to be
