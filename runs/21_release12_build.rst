@@ -145,7 +145,16 @@ Electrical fails on the two slew misses above, at SS in both modes (14 pins over
 Hold slack fell from +8.7 ps (release 1.1) to +4.1 ps, at SS in both modes, from ``scan_in[3]`` to the SI of a start
 flop of stage 2; setup slack from +34.1 to +28.2 ps. Neither path was traced; both still pass.
 
-The own checks on the ECO database (``make eco-sat-checks``) ran after this record was written and are not in it.
+Own checks and the end of the run
+=================================
+
+Release 1.1's own checks passed again (scan shift, xprop on RTL and netlist, utilisation, the check-fault
+demonstrations, unit tests). On the ECO database, fanout, threshold voltage and clocks passed (core_clk insertion
+322.5 ps and skew 63.1 ps, axi_clk 342.7 and 49.2 ps, crossing skew 64.3 ps), but scan shift and xprop on the netlist
+failed on the same name clash: the scan-shift check found all 13,963 scan flops on the chains and both lockup
+latches, and then its simulator refused the netlist ("'eco_sat_inverted_0' has already been declared in this
+scope"). ``make signoff`` exited with status 2 after 337.0 minutes (flow to GDS 158.4, ECO 59.8, views 6.9, sign-off
+run 27.8, own checks 13.7, waiting for the release 1.2 branch 68.9, its own checks 1.4).
 
 Not run
 =======
