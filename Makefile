@@ -15,7 +15,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final eco views signoff stage-times timing ci-flow ci-gate check-floorplan broken check-floorplan-fails ci-gate-fails picture picture-routed picture-tree clean resume-signoff
+.PHONY: synth floorplan place cts route final eco views signoff stage-times timing ci-flow ci-gate check-floorplan broken check-floorplan-fails check-floorplan-outline-fails ci-gate-fails picture picture-routed picture-tree clean resume-signoff
 
 synth:
 	$(ORFS) synth
@@ -87,12 +87,10 @@ views:
 	exit $$status
 
 # Rebuild from the sources to GDS, repair the last timing misses by ECO, write the hand-off views, then run sign-off
-# and the project's own checks on the ECO result. Release 1.2's functional ECO (eco/sat_status/sat.mk) starts from
-# that database and runs beside release 1.1's views and checks, with its log in $(WORK_HOME)/eco_sat_signoff.log and
-# its steps in $(SAT_STAGE_TIMES); its own checks follow release 1.1's, since both use the same check folders. Every
-# step after the flow runs even when an earlier one fails, and the target fails if any did.
+# and the project's own checks on the ECO result. Every step after the flow runs even when an earlier one fails, and
+# the target fails if any did.
 signoff: clean
-	rm -f $(STAGE_TIMES) $(SAT_STAGE_TIMES)
+	rm -f $(STAGE_TIMES)
 	$(MAKE) resume-signoff
 
 # One ECO pass repairs on the extraction of the routed database. The placement and tree steps leave it no port buffers
@@ -112,7 +110,6 @@ resume-signoff:
 	status=0; \
 	$(call stamp,ECO); \
 	$(MAKE) eco || status=1; \
-	$(MAKE) eco-sat-signoff > $(WORK_HOME)/eco_sat_signoff.log 2>&1 & sat_pid=$$!; \
 	$(call stamp,views); \
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(call stamp,sign-off run); \
@@ -121,11 +118,6 @@ resume-signoff:
 	$(MAKE) fanout vt clocks CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) scan-shift CHECK_INPUT=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xprop utilisation check-faults unit-test || status=1; \
-	$(call stamp,release 1.2 wait); \
-	wait $$sat_pid || status=1; \
-	cat $(WORK_HOME)/eco_sat_signoff.log; \
-	$(call stamp,release 1.2 own checks); \
-	$(MAKE) eco-sat-checks || status=1; \
 	$(call stamp,end); \
 	exit $$status
 
@@ -169,6 +161,24 @@ check-floorplan-fails: broken
 	  echo "check-floorplan-fails: the broken floorplan was rejected as expected"; \
 	fi
 
+# Give a copy of the globally placed design release 1.1's die, 242.352 x 151.470 um: 1.6 to 1 and inside the frozen
+# area, but wider than the frozen outline. The check must pass the ratio and fail the outline item.
+OUTLINE_WIDE_DIE := 242.352 151.470
+
+check-floorplan-outline-fails:
+	mkdir -p $(BROKEN)
+	OUTLINE_INPUT=$(RESULTS)/3_3_place_gp.odb OUTLINE_OUTPUT=$(BROKEN)/3_place_wide.odb \
+	  OUTLINE_DIE='$(OUTLINE_WIDE_DIE)' $(OPENROAD) scripts/outline_die.tcl
+	DESIGN_HOME=$(CURDIR) PLACED_ODB=$(BROKEN)/3_place_wide.odb FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BROKEN)/check_floorplan_wide.log 2>&1; \
+	  status=$$?; cat $(BROKEN)/check_floorplan_wide.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-outline-fails: the wide die passed"; exit 1; fi; \
+	  grep -q '^check_floorplan: PASS aspect ' $(BROKEN)/check_floorplan_wide.log || \
+	    { echo "check-floorplan-outline-fails: no passing aspect item on the wide die"; exit 1; }; \
+	  grep -q '^check_floorplan: FAIL outline ' $(BROKEN)/check_floorplan_wide.log || \
+	    { echo "check-floorplan-outline-fails: no failing outline item on the wide die"; exit 1; }; \
+	  echo "check-floorplan-outline-fails: the wide die passed the ratio and was rejected on the outline, as expected"
+
 ci-gate-fails: broken
 	if MODE=func PLACED_ODB=$(BROKEN)/3_place.odb CONSTRAINTS=$(BROKEN)/constraints \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_gate.tcl RUN_LOG_NAME_STEM=ci_gate_broken; then \
@@ -208,7 +218,7 @@ picture-tree:
 	convert \( $(TREE_PALETTE) +append -write mpr:palette +delete \) $(WORK_HOME)/wse_engine_tree_full.png \
 	  -level 0%,50% +dither -remap mpr:palette -colors 16 $(WORK_HOME)/wse_engine_tree.png
 
-clean: eco-sat-clean
+clean:
 	rm -rf $(WORK_HOME)/results/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/wse_engine/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(FLOW_VARIANT)
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(ECO_VARIANT) \
@@ -216,5 +226,3 @@ clean: eco-sat-clean
 
 include scripts/checks.mk
 include tests/tests.mk
-include eco/sat_status/sat.mk
-include eco/sat_status/release.mk

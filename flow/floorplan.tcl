@@ -35,8 +35,13 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 set margin [expr {8 * $row_height}]
 
 # Core area for n rows: (aspect * (n * row + 2 * margin) - 2 * margin) * n * row. Take the row count whose core area
-# lies nearest to the target, but keep the die within the outline area frozen with the RTL.
-set die_area_limit 36839.0
+# lies nearest to the target among those whose die fits inside the outline frozen with the RTL: its width, its height
+# and its area (flow/outline.tcl reads them from the specification's limits).
+source [file join $::env(DESIGN_HOME) flow outline.tcl]
+set outline [frozen_outline $::env(DESIGN_HOME)]
+set outline_width [dict get $outline die_width_um]
+set outline_height [dict get $outline die_height_um]
+set outline_area [dict get $outline die_area_um2]
 proc core_for_rows {rows row_height site_width margin aspect} {
   set core_height [expr {$rows * $row_height}]
   set die_height [expr {$core_height + 2 * $margin}]
@@ -48,11 +53,17 @@ set best_error 1e30
 for {set rows 100} {$rows < 2000} {incr rows} {
   lassign [core_for_rows $rows $row_height $site_width $margin $aspect] width height
   set error [expr {abs($width * $height - $core_area)}]
-  set die_area [expr {($width + 2 * $margin) * ($height + 2 * $margin)}]
-  if {$error < $best_error && $die_area <= $die_area_limit} {
+  set die_width [expr {$width + 2 * $margin}]
+  set die_height [expr {$height + 2 * $margin}]
+  set fits [expr {$die_width <= $outline_width + 1e-6 && $die_height <= $outline_height + 1e-6
+    && $die_width * $die_height <= $outline_area + 1e-6}]
+  if {$error < $best_error && $fits} {
     set best_rows $rows
     set best_error $error
   }
+}
+if {$best_rows == 0} {
+  error "floorplan: no row count gives a 1.6 to 1 die inside $outline_width x $outline_height um"
 }
 lassign [core_for_rows $best_rows $row_height $site_width $margin $aspect] core_width core_height
 set die_width [expr {$core_width + 2 * $margin}]
@@ -61,7 +72,8 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.1f%% utilization), die %.3f x %.3f um (%.4f to 1, %.1f um2)" \
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.1f%% utilization), die %.3f x %.3f um (%.4f to 1, %.1f um2) inside the outline %s x %s um" \
   $cell_area $sram_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}] \
-  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  $outline_width $outline_height]

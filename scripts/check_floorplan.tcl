@@ -60,6 +60,18 @@ report aspect [expr {abs($aspect - 1.6) <= 0.001}] \
   [format "%.4f (die %.3f x %.3f um, core %.3f x %.3f um)" $aspect [um $die_width] [um $die_height] \
     [um $core_width] [um $core_height]]
 
+# Check that the die fits inside the outline frozen with the RTL: its width, height and area at most those of the
+# specification's limits (flow/outline.tcl reads them). The ratio alone lets a die of the right area change shape.
+source [file join $design_home flow outline.tcl]
+set outline [frozen_outline $design_home]
+set die_area_um2 [expr {[um $die_width] * [um $die_height]}]
+report outline [expr {[um $die_width] <= [dict get $outline die_width_um] + 1e-6
+    && [um $die_height] <= [dict get $outline die_height_um] + 1e-6
+    && $die_area_um2 <= [dict get $outline die_area_um2] + 1e-6}] \
+  [format "die %.3f x %.3f um, %.1f um2, inside %s x %s um, %s um2 at most" [um $die_width] [um $die_height] \
+    $die_area_um2 [dict get $outline die_width_um] [dict get $outline die_height_um] \
+    [dict get $outline die_area_um2]]
+
 # Check the SRAM stacks
 set grid_y [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set track_origin [lindex $grid_y 0]

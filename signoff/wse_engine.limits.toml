@@ -67,7 +67,15 @@ load_ff = 10
 figure = "bench_updates_per_cycle"
 min = 2.4375
 
-# die outline fixed at RTL freeze (241.488 x 152.550 um)
+# die outline fixed at RTL freeze (241.488 x 152.550 um): the die must fit inside it
 [[goal]]
 figure = "die_area_um2"
 max = 36839
+
+[[goal]]
+figure = "die_width_um"
+max = 241.488
+
+[[goal]]
+figure = "die_height_um"
+max = 152.55

@@ -32,15 +32,15 @@ signoff-function:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_BASE)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# The two configurations' function checks share no output folder, so they run side by side.
 ci-function: test
-	$(MAKE) -j 2 --output-sync=target signoff-function sat-function
+	$(MAKE) signoff-function
 	$(MAKE) check-faults xprop-rtl
 
 # After global placement the layout checks read the database side by side.
 ci-layout:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) -j 4 --output-sync=target ci-gate-placed early check-floorplan-placed check-floorplan-fails ci-gate-fails
+	$(MAKE) -j 4 --output-sync=target ci-gate-placed early check-floorplan-placed check-floorplan-fails \
+	  check-floorplan-outline-fails ci-gate-fails
 
 ci-gate-placed:
 	$(MAKE) ci-gate PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
