@@ -381,9 +381,7 @@ it may lag the core by one axi_clk cycle but never shows fewer commands than
 the core holds. A START answered with OKAY therefore counts at once, even
 before it has reached the core. With one command running and one queued, or
 with one held and one on its way, a further START is refused with SLVERR, sets
-START_REJECTED and leaves both commands unchanged. TILES_DONE is updated no
-later than the held count, so a STATUS read with BUSY = 0 includes every
-finished tile.
+START_REJECTED and leaves both commands unchanged.
 
 A running tile stops being held when it retires after its last beat has left
 ``m_axis``, or when the queued command follows it without a drain. A command
@@ -392,6 +390,13 @@ the running tile's last input point, its settings equal the running tile's and
 its START was written with JOIN = 1. In every other case the engine drains the
 running tile first (specification, section Tiles and runs). JOIN has no effect
 on a command that starts from idle or after a drain.
+
+A drained tile retires, and TILES_DONE counts any tile, at the core_clk edge
+after the tile's last beat is taken from ``m_axis``, so a STATUS read with
+BUSY = 0 includes every finished tile. At a follow, the core's count falls at
+the edge that ends the cycle in which the pipeline takes the running tile's
+last input point. A STATUS read and a START see either change from the second
+axi_clk edge after that edge.
 
 JOIN = 1 states that the tile's input does not wait for the previous tile's
 output. To run tiles back to back without a drain, write every START after the
@@ -428,7 +433,7 @@ with the rest of the output FIFO even though it was not accepted.
 
 Hold ``core_rst_n`` low for at least 8 core_clk cycles. A shorter pulse may be
 missed by the AXI side, and the outcome of a START near it is then not
-specified.
+specified. ``axi_rst_n`` has no minimum, and one axi_clk cycle is enough.
 
 The specification, section Resets, lists what each reset clears and keeps. At
 the register port a core reset shows as follows, with F and E the first and
@@ -453,10 +458,10 @@ which the START takes effect.
    * - from E+6
      - decided by the rules of section Commands
 
-CORE_RESET reads 1 in every STATUS read sampled from edge F+5 to edge E+3 and
-0 from edge E+6. A read that shows CORE_RESET = 1 also shows BUSY = 0,
-QUEUED = 0 and TILES_DONE = 0, and TILES_DONE stays 0 until a tile finishes
-after the reset.
+CORE_RESET reads 0 in every STATUS read sampled up to edge F+3, 1 from edge
+F+5 to edge E+3, and 0 from edge E+6. A read that shows CORE_RESET = 1 also
+shows BUSY = 0, QUEUED = 0 and TILES_DONE = 0, and TILES_DONE stays 0 until a
+tile finishes after the reset.
 
 Corner cases
 ============
@@ -497,7 +502,7 @@ cases.
      - a request with only one of its handshakes done is dropped, and a
        pending response is not given. A START already taken runs.
    * - tlast error during an AXI reset
-     - not recorded
+     - not recorded, up to and including the first axi_clk edge after E
    * - core reset with commands held
      - both commands are aborted, both FIFOs are emptied and the beats in
        them are lost, the beat credit returns to 0, ``m_axis_tvalid`` drops
@@ -517,7 +522,7 @@ cases.
      - SATURATED_s of each stage s that clipped it is set, if the point lies
        in the stage's valid range; the output carries the clipped value
    * - saturation during an AXI reset
-     - not recorded
+     - not recorded, up to and including the first axi_clk edge after E
    * - saturation at the first core_clk edge F that samples ``core_rst_n``
        low
      - recorded only if F+1 is an axi_clk edge. Earlier events are recorded,

@@ -341,9 +341,9 @@ that samples ``core_rst_n`` low, an event decided at F−1 or earlier is always
 recorded, one decided at F is recorded only if F+1 is an axi_clk edge, and no
 event is decided after F. An AXI reset clears the bits, and with E the last
 axi_clk edge that samples ``axi_rst_n`` low, an event sampled at an axi_clk
-edge up to E+1 is lost and one sampled from E+2 on is recorded. The timing at
-the register port is given in the interface document (Wave-stencil cascade
-engine interface, section Registers).
+edge up to E+1 is lost and one sampled from E+2 on is recorded (E+1 and E+2
+counted in axi_clk edges). The timing at the register port is given in the
+interface document (Wave-stencil cascade engine interface, section Registers).
 
 Stall and enable
 ================
