@@ -40,13 +40,16 @@ final:
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(ECO_VARIANT)
 ECO_HOLD_MARGIN ?= 10
+# A clock leaf with a register clock pin over this slew at SS is split (flow/eco_leaf_split.tcl); SS slews are 1.04
+# to 1.06 times TT on these pins, so 56 ps at SS keeps them under the 60 ps TT limit with about 3 ps to spare.
+ECO_LEAF_SLEW ?= 56
 ORFS_ECO := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	ECO_INPUT=$(RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	ECO_INPUT=$(RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco
 	$(ORFS_ECO) do-6_report do-gds
 

@@ -53,6 +53,12 @@ if {$direct_ports > 0} {
   utl::warn FLW 731 "eco: $direct_ports input ports meet logic without a buffer"
 }
 
+# Split the clock leaves whose far register clock pins break the slew limit (flow/eco_leaf_split.tcl). The old leaf
+# net loses sinks without a moved pin of its own, so its wire is destroyed with the touched nets below.
+source $::env(DESIGN_HOME)/flow/eco_leaf_split.tcl
+lassign [eco_leaf_split $block $::env(ECO_LEAF_SLEW)] leaf_splits leaf_nets
+puts "eco: $leaf_splits clock leaves split"
+
 # Repair slew, capacitance and fanout on the extracted parasitics. The setup repair at global route may remove a buffer
 # of a large fanout net, such as the scan enable's, and leave its loads over the slew limit.
 repair_design -verbose
@@ -96,6 +102,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+dict for {name net} $leaf_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

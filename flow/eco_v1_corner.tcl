@@ -140,65 +140,101 @@ proc v1c_report {found} {
   }
 }
 
-# Move each instance of the found places to the nearest free spot in its row on a site of the other parity (an odd
-# number of sites away), within 20 um. The ECO locks every unchanged cell during its legalisation, so the spot must
-# be free here: a cell moved onto a neighbour would be put back. A cell with no such spot stays and is reported.
+# Move each instance of the found places to the nearest free spot on a site of the other parity (an odd number of
+# sites away), within 20 um: first in its own row, then in the rows one and two above and below it, where the cell
+# takes the row's orientation. The ECO locks every unchanged cell during its legalisation, so the spot must be free
+# here: a cell moved onto a neighbour would be put back. A cell with no such spot stays and is reported.
+proc v1c_free_step {block inst x1 width y1 y2 limit site} {
+  set spans {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox yMax] > $y1 && [$obox yMin] < $y2} {
+      lappend spans [list [$obox xMin] [$obox xMax]]
+    }
+  }
+  set core [[$block getCoreArea] xMin]
+  set core_max [[$block getCoreArea] xMax]
+  for {set k 1} {$k <= $limit} {incr k 2} {
+    foreach sign {1 -1} {
+      set x [expr {$x1 + $sign * $k * $site}]
+      if {$x < $core || $x + $width > $core_max} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [expr {$sign * $k * $site}]
+      }
+    }
+  }
+  return 0
+}
+
 proc v1c_move {block found} {
   set insts {}
   foreach item $found {
     set inst [lindex $item 0]
     dict set insts [$inst getName] $inst
   }
+  # The rows by their lower edge, with their orientation
+  set rows {}
+  foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] [list [[$row getBBox] yMax] [$row getOrient]]
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
   set moved 0
   dict for {name inst} $insts {
     set bbox [$inst getBBox]
     set site [[[$inst getMaster] getSite] getWidth]
     set x1 [$bbox xMin]
     set width [expr {[$bbox xMax] - $x1}]
-    set y1 [$bbox yMin]
-    set y2 [$bbox yMax]
-    # The occupied spans of the row, this cell left out
-    set spans {}
-    foreach other [$block getInsts] {
-      if {$other eq $inst} {
-        continue
-      }
-      set obox [$other getBBox]
-      if {[$obox yMax] > $y1 && [$obox yMin] < $y2} {
-        lappend spans [list [$obox xMin] [$obox xMax]]
-      }
-    }
-    set core [[$block getCoreArea] xMin]
-    set core_max [[$block getCoreArea] xMax]
     set limit [expr {[ord::microns_to_dbu 20.0] / $site}]
+    set index [lsearch -exact -integer $row_ys [$bbox yMin]]
     set step 0
-    for {set k 1} {$k <= $limit && $step == 0} {incr k 2} {
-      foreach sign {1 -1} {
-        set x [expr {$x1 + $sign * $k * $site}]
-        if {$x < $core || $x + $width > $core_max} {
+    set target_y [$bbox yMin]
+    foreach offset {0 1 -1 2 -2} {
+      if {$index < 0 && $offset != 0} {
+        break
+      }
+      if {$offset == 0} {
+        set y1 [$bbox yMin]
+        set y2 [$bbox yMax]
+      } else {
+        set i [expr {$index + $offset}]
+        if {$i < 0 || $i >= [llength $row_ys]} {
           continue
         }
-        set free 1
-        foreach span $spans {
-          if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
-            set free 0
-            break
-          }
-        }
-        if {$free} {
-          set step [expr {$sign * $k * $site}]
-          break
-        }
+        set y1 [lindex $row_ys $i]
+        set y2 [lindex [dict get $rows $y1] 0]
+      }
+      set step [v1c_free_step $block $inst $x1 $width $y1 $y2 $limit $site]
+      if {$step != 0} {
+        set target_y $y1
+        break
       }
     }
     if {$step == 0} {
-      utl::warn FLW 733 "eco: no free spot within 20 um for $name, which stays for a V1 corner"
+      utl::warn FLW 733 "eco: no free spot within 20 um in its row or two rows around it for $name, which stays for a V1 corner"
       continue
     }
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $step}] $y
+    if {$target_y != [$bbox yMin]} {
+      $inst setOrient [lindex [dict get $rows $target_y] 1]
+      $inst setLocation [expr {$x + $step}] $target_y
+      puts "eco: moved $name by [format %.3f [ord::dbu_to_microns $step]] um into the row at y [format %.3f [ord::dbu_to_microns $target_y]] um for a V1 corner"
+    } else {
+      $inst setLocation [expr {$x + $step}] $y
+      puts "eco: moved $name by [format %.3f [ord::dbu_to_microns $step]] um for a V1 corner"
+    }
     incr moved
-    puts "eco: moved $name by [format %.3f [ord::dbu_to_microns $step]] um for a V1 corner"
   }
   return $moved
 }
