@@ -23,10 +23,10 @@ set v1_corners [v1c_find $block 0.023]
 v1c_report $v1_corners
 puts "eco: [llength $v1_corners] V1 corners before the ECO"
 
-# Note the placement, so that the nets of new, moved and resized cells can be rerouted
+# Note the placement, so that the nets of new, moved, mirrored and resized cells can be rerouted
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
 # Repair on the routed design, with the flow's list of cells barred from repair
@@ -77,7 +77,7 @@ puts "eco: [v1c_move $block $v1_corners] cells moved for V1 corners"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -90,11 +90,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy the wires of every signal net whose pins were added, moved or resized
+# Destroy the wires of every signal net whose pins were added, moved, mirrored or resized
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

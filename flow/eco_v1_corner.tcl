@@ -141,13 +141,17 @@ proc v1c_report {found} {
 }
 
 # Move each instance of the found places to the nearest free spot on a site of the other parity (an odd number of
-# sites away), within 20 um: first in its own row, then in the rows one and two above and below it, where the cell
+# sites away), within 20 um: first in its own row, then in the rows up to four above and below it, where the cell
 # takes the row's orientation. The ECO locks every unchanged cell during its legalisation, so the spot must be free
-# here: a cell moved onto a neighbour would be put back. A cell with no such spot stays and is reported.
+# here, decap cells aside, which are removed: a cell moved onto a neighbour would be put back. A cell with no such spot
+# moves one site in its row by pushing its neighbours toward the nearest gap (v1c_push); failing that, it is mirrored in place (MY for R0,
+# R180 for MX), which changes its pins' places against the routing grid, and is reported; the ECO reroutes the nets
+# of every cell whose place or orientation changed. Run 22's ECO left one such cell (FLW-0732), and the flow's
+# KLayout deck found V1.S.2 there on a clip of its GDS.
 proc v1c_free_step {block inst x1 width y1 y2 limit site} {
   set spans {}
   foreach other [$block getInsts] {
-    if {$other eq $inst} {
+    if {$other eq $inst || [string match DECAP* [[$other getMaster] getName]]} {
       continue
     }
     set obox [$other getBBox]
@@ -178,6 +182,67 @@ proc v1c_free_step {block inst x1 width y1 y2 limit site} {
   return 0
 }
 
+# Shift a cell one site along its row by pushing its neighbours: the cells between it and the nearest gap of at least
+# one site (within 20 um, decap cells aside) each move one site toward the gap, and so does the cell. A tap cell or a
+# macro in the way closes that side. Returns the step in database units, or 0.
+proc v1c_push {block inst limit} {
+  set bbox [$inst getBBox]
+  set site [[[$inst getMaster] getSite] getWidth]
+  set row {}
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox yMax] > [$bbox yMin] && [$obox yMin] < [$bbox yMax] && $other ne $inst
+        && ![string match DECAP* [[$other getMaster] getName]]
+        && abs([$obox xMin] - [$bbox xMin]) < $limit} {
+      lappend row [list [$obox xMin] [$obox xMax] $other]
+    }
+  }
+  foreach sign {-1 1} {
+    # Walk from the cell toward one side over touching neighbours until a gap of a site or more
+    set chain {}
+    set edge [expr {$sign < 0 ? [$bbox xMin] : [$bbox xMax]}]
+    set ok 0
+    while {1} {
+      set next ""
+      foreach item [lsort -integer -index [expr {$sign < 0 ? 1 : 0}] $row] {
+        lassign $item a z other
+        if {($sign < 0 && $z > $edge - $site && $z <= $edge) || ($sign > 0 && $a < $edge + $site && $a >= $edge)} {
+          set next $item
+        }
+      }
+      if {$next eq ""} {
+        set ok 1
+        break
+      }
+      lassign $next a z other
+      if {[[$other getMaster] isBlock] || [string match TAPCELL* [[$other getMaster] getName]]
+          || [$other getPlacementStatus] in {FIRM LOCKED COVER}} {
+        break
+      }
+      # A neighbour that does not touch leaves a gap of less than a site: push it as well
+      lappend chain $other
+      set edge [expr {$sign < 0 ? $a : $z}]
+      if {abs($edge - [$bbox xMin]) > $limit} {
+        break
+      }
+    }
+    if {!$ok} {
+      continue
+    }
+    set core [$block getCoreArea]
+    if {($sign < 0 && $edge - $site < [$core xMin]) || ($sign > 0 && $edge + $site > [$core xMax])} {
+      continue
+    }
+    foreach other $chain {
+      lassign [$other getLocation] x y
+      $other setLocation [expr {$x + $sign * $site}] $y
+      puts "eco: pushed [$other getName] by [format %.3f [ord::dbu_to_microns [expr {$sign * $site}]]] um"
+    }
+    return [expr {$sign * $site}]
+  }
+  return 0
+}
+
 proc v1c_move {block found} {
   set insts {}
   foreach item $found {
@@ -200,7 +265,7 @@ proc v1c_move {block found} {
     set index [lsearch -exact -integer $row_ys [$bbox yMin]]
     set step 0
     set target_y [$bbox yMin]
-    foreach offset {0 1 -1 2 -2} {
+    foreach offset {0 1 -1 2 -2 3 -3 4 -4} {
       if {$index < 0 && $offset != 0} {
         break
       }
@@ -222,8 +287,34 @@ proc v1c_move {block found} {
       }
     }
     if {$step == 0} {
-      utl::warn FLW 733 "eco: no free spot within 20 um in its row or two rows around it for $name, which stays for a V1 corner"
+      set step [v1c_push $block $inst [ord::microns_to_dbu 20.0]]
+      if {$step != 0} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        puts "eco: moved $name by [format %.3f [ord::dbu_to_microns $step]] um, pushing its neighbours, for a V1 corner"
+        incr moved
+        continue
+      }
+    }
+    if {$step == 0} {
+      set orient [$inst getOrient]
+      set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+      lassign [$inst getLocation] x y
+      $inst setOrient $mirrored
+      $inst setLocation $x $y
+      utl::warn FLW 733 "eco: no free spot within 20 um in its row or four rows around it for $name, which is mirrored in place from $orient to $mirrored for a V1 corner"
+      incr moved
       continue
+    }
+    # Decap cells count as free space: those under the new spot are removed, and the fill step fills what is left.
+    set nx [expr {$x1 + $step}]
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[string match DECAP* [[$other getMaster] getName]] && [$obox yMin] < $target_y + [$bbox dy]
+          && [$obox yMax] > $target_y && [$obox xMin] < $nx + $width && [$obox xMax] > $nx} {
+        puts "eco: decap [$other getName] removed for $name"
+        odb::dbInst_destroy $other
+      }
     }
     lassign [$inst getLocation] x y
     if {$target_y != [$bbox yMin]} {
