@@ -96,9 +96,11 @@ signoff: clean
 	rm -f $(STAGE_TIMES)
 	$(MAKE) resume-signoff
 
-# One ECO pass repairs on the extraction of the routed database. The placement and tree steps leave it no port buffers
-# or clock nets to add.
-SIGNOFF_VARIANT := $(ECO_VARIANT)
+# The first ECO pass repairs on the extraction of the routed database; the second repairs on the extraction of the
+# first pass's result, since the nets that the first pass changes (the split clock leaves among them) have no
+# extracted parasitics while it repairs. In run 22b one hold miss of 6.6 ps at SS was left on a scan input under a
+# split leaf.
+SIGNOFF_VARIANT := $(ECO_VARIANT)_eco
 SIGNOFF_RESULTS := $(WORK_HOME)/results/asap7/wse_engine/$(SIGNOFF_VARIANT)
 
 # Continue the same steps from the last stage that is up to date. Each step's start goes into $(STAGE_TIMES), which
@@ -113,6 +115,8 @@ resume-signoff:
 	status=0; \
 	$(call stamp,ECO); \
 	$(MAKE) eco || status=1; \
+	$(call stamp,ECO pass 2); \
+	$(MAKE) eco FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(call stamp,views); \
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(call stamp,sign-off run); \
@@ -226,6 +230,8 @@ clean:
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(FLOW_VARIANT)
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(ECO_VARIANT) \
 	  $(WORK_HOME)/objects/asap7/wse_engine/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(ECO_VARIANT)
+	rm -rf $(SIGNOFF_RESULTS) $(WORK_HOME)/logs/asap7/wse_engine/$(SIGNOFF_VARIANT) \
+	  $(WORK_HOME)/objects/asap7/wse_engine/$(SIGNOFF_VARIANT) $(WORK_HOME)/reports/asap7/wse_engine/$(SIGNOFF_VARIANT)
 
 include scripts/checks.mk
 include tests/tests.mk
