@@ -567,9 +567,10 @@ die, which is the outline the top level sees, has a width-to-height ratio of
 the pins. With n rows of 0.27 µm the die is 0.27·n + 4.32 µm high and 1.6 times
 that wide, and both edges fall on the row and site grid, because 1.6 × 0.27 µm
 is exactly eight sites of 0.054 µm. The row count is the one whose core area
-comes nearest to the 54% target while the die stays within the outline area
-frozen with the RTL (36,839 µm²). The outline is frozen for ``STAGES`` = 3
-(section Design).
+comes nearest to the 54% target among those whose die fits inside the outline
+frozen with the RTL: at most 241.488 µm wide, 152.550 µm high and 36,839 µm²
+(the die of the first full pass on the frozen RTL). The outline is frozen for
+``STAGES`` = 3 (section Design).
 
 The cell estimate was made with about 3,200 hold cells, two on each of the 264
 inputs of each SRAM. The built design needs about 5,900 (5,866 in release 1.1,
@@ -608,10 +609,11 @@ because the SRAMs are only part of the need:
      - the input budgets' minimum delay of 0
 
 For the frozen RTL the synthesized cells (with the scan flops counted at their
-final size) and SRAMs take 19,002 µm², so 546 rows would give a die of
-242.784 × 151.740 µm = 36,840 µm², just above the frozen area. The floorplan
-therefore takes 545 rows, which give a core of 238.032 × 147.150 µm at 54.3%
-and a die of 242.352 × 151.470 µm = 36,709 µm².
+final size) and SRAMs take 19,002 µm², which 54% would put in 546 rows. A 1.6:1
+die of 544 or more rows is wider than the outline (241.920 µm at 544 rows), so
+the floorplan takes 543 rows, which give a core of 237.168 × 146.610 µm at
+54.6% and a die of 241.488 × 150.930 µm = 36,448 µm², 1.620 µm lower than the
+outline.
 
 Placement
 ---------
@@ -789,7 +791,7 @@ grid rather than from whole M9 pins, so the spread along the M9 straps is
 included. Measured from the die's lower-left corner, VDD is fed at
 (25 + 50·i, 25 + 50·j) µm and VSS at (50 + 50·i, 50 + 50·j) µm, for every grid
 point that falls inside the core. Each source is placed on the nearest M9 strap
-of its net. The die of 242.352 × 151.470 µm takes 15 VDD points and 8 VSS
+of its net. The die of 241.488 × 150.930 µm takes 15 VDD points and 8 VSS
 points, because the VSS row at y = 150 µm lies above the core.
 
 Current
