@@ -136,8 +136,8 @@ utilisation 54.58%, the failure demonstrations of the checks, and the unit tests
 22b's ECO database passed every item, the outline among them; it was not run on ``base_eco_eco``, whose second pass
 moved no cell and added five hold buffers.
 
-CI (``.ci/run`` in a clean clone of dfb9f10, empty HOME): passed in 761 s, with the second ECO pass sharing the
-machine.
+CI (``.ci/run`` in a clean clone, empty HOME): passed in 761 s at dfb9f10, with the second ECO pass sharing the
+machine, and in 484 s at f58afc2.
 
 Pictures: ``runs/22_routed.png`` (``make picture-routed``) and ``runs/22_tree.png`` with its legend
 ``runs/22_tree.txt`` (``make picture-tree``: 2,110 cells in 9 levels below the core_clk port, no balancing loads),

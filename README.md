@@ -87,7 +87,7 @@ The table gives release 1.1.1 (runs 22 to 22c, above) beside release 1.1 (run 19
 | detailed route | 0 violations | 0 (7 passes, 46.2 min on 8 threads); ECO passes: first 4 passes (493, 43, 27, 0), second 4 passes (26, 15, 15, 0) | 0 (7 passes, 45.8 min; ECO 4 passes) | flow logs |
 | DRC, LVS | 0 | 0 on the 80 windows of the sign-off run, pass; V1.S.2 cleared at the five gates the ECO moved (`scripts/drc_clip.py`) | 0, pass | sign-off run |
 | `make signoff` | for information | not measured in one invocation: the steps of runs 22 to 22c add up to about 200 min (flow to GDS 104.2, first ECO pass 37.0, second 36.0, views 2.7, sign-off run 12.1 on 12 cores, own checks 3.8) | 139.2 min | `make stage-times`, `runs/22_outline.rst` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 761 s, passed (dfb9f10, with run 22c's second ECO pass sharing the machine); 899 s at 78842d3 | 700 s at 764a50b | `.ci/run` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 484 s, passed (f58afc2, the release commit's documents); 761 s at dfb9f10 with run 22c's second ECO pass sharing the machine | 700 s at 764a50b | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
 `runs/09_power_grid.rst`, the hold classes in `runs/10_hold_volume.rst`, run 12's slow detailed route in
