@@ -139,14 +139,14 @@ moved no cell and added five hold buffers.
 CI (``.ci/run`` in a clean clone, empty HOME): passed in 761 s at dfb9f10, with the second ECO pass sharing the
 machine, and in 484 s at f58afc2.
 
-Pictures: ``runs/22_routed.png`` (``make picture-routed``) and ``runs/22_tree.png`` with its legend
-``runs/22_tree.txt`` (``make picture-tree``: 2,110 cells in 9 levels below the core_clk port, no balancing loads),
-both of ``base_eco_eco/6_final.odb``.
+Pictures of ``base_eco_eco/6_final.odb`` (``make picture-routed``, ``make picture-tree``: 2,110 cells in 9 levels
+below the core_clk port, no balancing loads) were committed; run 23's pictures, equal to them pixel for pixel,
+replace them (``runs/23_signoff.rst``).
 
-Not done: the recipe of ``make signoff`` as it now stands (two ECO passes) has not run clean in one invocation; runs
-22, 22b and 22c ran its steps in one build, and the flow to GDS, whose inputs did not change after 50d24a1, ran
-once. The stage stamps of ``build/flow/stage_times.txt`` hold all three runs, interleaved where run 22b's own
-checks and run 22c's second pass overlapped.
+Runs 22, 22b and 22c ran the steps of ``make signoff`` in one build, and the flow to GDS, whose inputs did not
+change after 50d24a1, ran once. The recipe with two ECO passes ran clean in one invocation as run 23
+(``runs/23_signoff.rst``), which signs release 1.1.1 off. The stage stamps of ``build/flow/stage_times.txt`` hold
+all three runs, interleaved where run 22b's own checks and run 22c's second pass overlapped.
 
 Release run
 ===========
@@ -154,4 +154,5 @@ Release run
 ``signoff run signoff/wse_engine.toml --release -j 12 --out build/signoff/release`` in the project's checkout at
 e70731e (run 22c's record committed), ``build/`` linked to run 22's build folder: **SIGNOFF PASS, 31 passed**, with
 frozen, antenna and levels not applicable, record passed against the committed figures
-(``runs/22_signoff_release.txt``). Release 1.1.1 is tagged v1.1.1.
+(``runs/22_signoff_release.txt``). This run did not sign release 1.1.1 off, since its build came from several
+invocations; run 23 did, and tag v1.1.1 is on the commit that run 23 built.

@@ -51,4 +51,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 21,2026-12-23,7d1076c (clean make signoff),signoff,28.2,0,4.1,0,0,10533,,"release 1.2 sign-off run SIGNOFF FAIL 18 passed (an inverter named like its net stops Yosys: equiv rtl structure crossings frozen power ir gatesim goals parasitics; two slew misses 437 and 337 ps: electrical); ECO routed in 5 passes (1082 253 231 12 0), 164 cells added, 0 moved, 0 removed; release 1.1 part: same route counts as run 19 (17782 1948 772 9 1 1 0; ECO 347 35 34 0), SIGNOFF PASS 30 passed inside make signoff; release 1.2 branch: 123 cone cells on 66 proved start nets and 39 scan flops (chains 1745 or 1746), 277 nets rerouted by the ECO"
 22,2026-12-23,50d24a1 (clean make signoff),signoff,25.9,0,8.9,0,0,10558,54.6,"first layout on the frozen outline: die 241.488 x 150.930 um (543 rows); detailed route 7 passes (19267 2087 1084 13 1 1 0) in 46.2 min; ECO 4 passes, one V1 corner left (V1.S.2 on a clip with the flow's deck); SIGNOFF FAIL 27 passed: clock-pin slew 71.5 ps at TT on clknet_leaf_9_core_clk_regs, record; own checks passed"
 22b,2026-12-23,ca68782 (ECO and later steps in run 22's build),signoff,25.7,0,-6.6,0,0,10560,54.6,"ECO with leaf split (3 leaves) and a V1-corner gate pushed one site: no V1 corner, clock-pin slew 53.7 ps; SIGNOFF FAIL 27 passed: one hold miss on a scan input under a split leaf (-6.6 ps SS, -1.5 ps FF), record"
-22c,2026-12-23,dfb9f10 (second ECO pass in run 22's build),signoff,25.7,0,10.0,0,0,10560,54.6,"second ECO pass: 5 hold buffers, 10 nets rerouted; signoff run --record at 82e8391 SIGNOFF PASS 30 passed; 88.63 mW; IR 1.44 / 1.56%; own checks passed; release 1.1.1"
+22c,2026-12-23,dfb9f10 (second ECO pass in run 22's build),signoff,25.7,0,10.0,0,0,10560,54.6,"second ECO pass: 5 hold buffers, 10 nets rerouted; signoff run --record at 82e8391 SIGNOFF PASS 30 passed; 88.63 mW; IR 1.44 / 1.56%; own checks passed; built in several invocations, so not the release build (run 23 is)"
+23,2026-12-24,1b77878 (clean make signoff),signoff,25.7,0,10.0,0,0,10560,54.6,"release 1.1.1 signed off: one make signoff in one invocation, 163.5 min, exit 0; detailed route 7 passes (19267 2087 1084 13 1 1 0), ECO passes (493 43 27 0) and (26 15 15 0); SIGNOFF PASS 30 passed inside make signoff (lock N/A in the clone); signoff run --release at 1b77878 on this build SIGNOFF PASS 31 passed; own checks passed; figures equal to run 22c"

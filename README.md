@@ -6,62 +6,50 @@ through three chained stages. Each stage keeps eight rows in a pair of 64x256 SR
 stencil and computes p(n+1) = 2p(n) - p(n-1) + k·L(p(n)) in fixed point, so one pass advances the wavefield by up
 to three time steps at constant memory bandwidth. Settings and tile commands arrive over AXI4-Lite.
 
-![wse_engine, routed](runs/22_routed.png)
+![wse_engine, routed](runs/23_routed.png)
 
-The picture is run 22 (release 1.1.1) after its ECO, with fill hidden: the routing and the power straps on M5 to M7
-over the three stage columns, west to east, each with its pair of SRAMs at the north edge (`make picture-routed`).
-M8 and M9 are left out, because their straps cover more than half of the die. The core_clk tree by level (`make
-picture-tree`) is `runs/22_tree.png`, with its legend in `runs/22_tree.txt`.
+The picture is run 23 (release 1.1.1) after its ECO passes, with fill hidden: the routing and the power straps on M5
+to M7 over the three stage columns, west to east, each with its pair of SRAMs at the north edge (`make
+picture-routed`). M8 and M9 are left out, because their straps cover more than half of the die. The core_clk tree by
+level (`make picture-tree`) is `runs/23_tree.png`, with its legend in `runs/23_tree.txt`.
 
 ## Status
 
-Release 1.1.1 lays the frozen RTL out again on the outline fixed at RTL freeze, the die of the first full pass on the
-frozen RTL: at most 241.488 x 152.550 um and 36,839 um2. The specification's
-limits hold the die's width and height as well as its area. Its die is **241.488 x 150.930 um** (1.6000:1, 36,448
-um2), core 237.168 x 146.610 um at 54.6% starting utilisation, 543 rows. Against release 1.1 it keeps the RTL
-(frozen at 23c6207), the constraints, the pin plan, the power grid and its feed points; the floorplan's row count
-changed, and the ECO gained a split of clock leaves over the slew limit, a wider search for the gates it moves off
-V1 corners, and a second pass on the first pass's extraction.
+Release 1.1.1 is the frozen RTL (23c6207) laid out on the outline fixed at RTL freeze, at most 241.488 x 152.550 um
+and 36,839 um2: its die is **241.488 x 150.930 um** (1.6000:1, 36,448 um2), core 237.168 x 146.610 um at 54.6%
+starting utilisation, 543 rows. It is **signed off** by run 23 (`runs/23_signoff.rst`), one `make signoff` of a clean
+checkout of 1b77878 in one invocation: its sign-off run gave **SIGNOFF PASS, 30 passed** (lock not applicable in the
+clone; frozen, antenna and levels not applicable) and every own check passed. `signoff run signoff/wse_engine.toml --release`
+at the same commit on the same build gave **SIGNOFF PASS, 31 passed** (frozen, antenna and levels not
+applicable). Tag v1.1.1 is on 1b77878. The figures in this README are of run 23 unless a row says otherwise.
 
-Release 1.1.1 is built by `make signoff` as run 22 to 22c (`runs/22_outline.rst`): run 22 was a clean `make
-signoff` of 50d24a1 in one invocation; its sign-off run failed on the register clock-pin slew (71.5 ps at TT on one
-clock leaf) and its ECO left one V1.S.2 corner. Two ECO fixes (leaf split, a pushed gate) were run as run 22b in the
-same build from the ECO on, which left one hold miss of 6.6 ps on a scan input, and a second ECO pass on the first
-pass's extraction as run 22c. The flow to GDS was not run again, since its inputs did not change. On run 22c's
-build, `signoff run signoff/wse_engine.toml --record` at 82e8391 gave **SIGNOFF PASS, 30 passed** (frozen, antenna,
-levels and record not applicable; `runs/22_signoff_record.txt`), and every own check passed. `signoff run signoff/wse_engine.toml --release` at e70731e (the record committed) on the same build gave
-**SIGNOFF PASS, 31 passed** (frozen, antenna and levels not applicable; `runs/22_signoff_release.txt`), so release
-1.1.1 is **signed off**; the commits after e70731e change documents, pictures and run records only. The figures
-in this README are of run 22c (the flow and ECO of dfb9f10) unless a row says otherwise. A clean `make signoff` of
-the final flow in one invocation has not been run.
-
-Release 1.1 (tag v1.1, 764a50b) and release 1.0 (tag v1.0, 1ac2ef3) were signed off with SIGNOFF PASS, 31 passed,
-under limits that held the outline by its area alone. Their die, 242.352 x 151.470 um, is 0.864 um wider than the
-frozen outline, so it does not fit the top level's engine slot; under the present limits the goal `die_width_um`
-would fail on it (read from their LEF's size, no sign-off run made). Release 1.1.1 replaces them; nothing since changes what those tags build.
+Releases 1.0 (tag v1.0, 1ac2ef3) and 1.1 (tag v1.1, 764a50b) passed sign-off under limits that held the outline by
+its area alone. Their die, 242.352 x 151.470 um, is 0.864 um wider than the frozen outline, so it does not fit the
+top level's engine slot (read from their LEF; no sign-off run under the present limits). Release 1.1.1 replaces them.
 
 Release 1.2 (one sticky saturation flag per stage in STATUS bits 12:10, specification section Saturation flags) is
-**deferred and not signed off**. It is an ECO on release 1.1's routed database, which this layout no longer uses, so
-its patches, scripts and configuration stay in the tree (`eco/sat_status/`, `signoff/wse_engine_sat.toml`) outside
-`make signoff` and CI. They run at commit b2f8f0e, where `make eco-sat-src`, `make sat-function`, `make eco-sat` and
-the other `eco-sat-*` targets of the README of that commit are defined; its last build (run 21) ended SIGNOFF FAIL,
-18 passed (`runs/21_release12_build.rst`). The two `wse_engine_sat` rows of `signoff/pending` stay, since no release
-1.2 views or figures exist.
+**deferred and not signed off**. It is an ECO on release 1.1's routed database, which this layout no longer uses. Its
+patches, scripts and configuration stay in the tree (`eco/sat_status/`, `signoff/wse_engine_sat.toml`), outside
+`make signoff` and CI; they run at commit b2f8f0e, whose README defines `make eco-sat-src`, `make sat-function`,
+`make eco-sat` and the other `eco-sat-*` targets. Its last build (run 21) ended SIGNOFF FAIL, 18 passed
+(`runs/21_release12_build.rst`). The two `wse_engine_sat` rows of `signoff/pending` stay, since no release 1.2 views
+or figures exist.
 
-Open after release 1.1.1: the steps of `make signoff` ran as one clean invocation up to the first ECO pass and were
-then resumed (above), so the whole recipe has not yet run clean in one invocation. Passed at sign-off, with their
-limits: every figure that passes through an SRAM pin rests on its typical-only timing view (integration notes, section
-Estimates); the sign-off DRC runs its deck on 80 of the die's 400 windows, so a router fault outside them is not
-seen; the power activity leaves out glitch power; the gates and leaves of `u_regs` are never balanced and the
-axi_clk root delay is centred on placement parasitics (`runs/20_release11_findings.rst`, on release 1.1). The
-detailed route needs up to 27 GB, so only one runs at a time on a 47 GB machine.
+Open after release 1.1.1 (limits of what was checked, not misses): every figure that passes through an SRAM pin rests
+on its typical-only timing view (integration notes, section Estimates); the sign-off DRC runs its deck on 80 of the
+die's 400 windows, so a router fault outside them is not seen (the five clock gates that the ECO moves off V1 corners
+were checked besides on clips with the flow's deck, `scripts/drc_clip.py`); the power activity leaves out glitch
+power; the gates and leaves of `u_regs` are never balanced and the axi_clk root delay is centred on placement
+parasitics (`runs/20_release11_findings.rst`, on release 1.1); the ECO's clock-leaf split threshold (56 ps at SS)
+rests on the SS/TT slew ratio of these pins measured on this layout. The detailed route needs up to 27 GB, so only
+one runs at a time on a 47 GB machine.
 
-The table gives release 1.1.1 (runs 22 to 22c, above) beside release 1.1 (run 19, the clean
-`make signoff` of 764a50b, on the wider die). Rows that depend on the RTL only are the same for both.
+The table gives release 1.1.1 (run 23) beside release 1.1 (run 19, the clean `make signoff` of 764a50b, on the wider
+die). Rows that depend on the RTL only are the same for both.
 
-| target | limit | release 1.1.1, run 22 | release 1.1, run 19 | source |
+| target | limit | release 1.1.1, run 23 | release 1.1, run 19 | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed (record run); SIGNOFF PASS, 31 passed (release run at e70731e) | SIGNOFF PASS, 31 passed (release run, under the limits of that time) | sign-off run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed (inside `make signoff`); SIGNOFF PASS, 31 passed (release run at 1b77878) | SIGNOFF PASS, 31 passed (release run, under the limits of that time) | sign-off run |
 | die | inside the frozen outline, 241.488 x 152.550 um and 36,839 um2 (goals `die_width_um`, `die_height_um`, `die_area_um2`) | 241.488 x 150.930 um, 36,448 um2 | 242.352 x 151.470 um, 36,709 um2: 0.864 um too wide | sign-off run (goals), `make check-floorplan` |
 | starting utilisation, ratio | 54%, 1.6:1 | 54.6% (543 rows), 1.6000 | 54.2% (545 rows), 1.6000 | floorplan; `make check-floorplan` |
 | power on the bench workload, TT | at most 90.0 mW (goal of release 1.1) | 88.63 mW, 41.6 mW of it in the SRAMs (estimate) | 88.13 mW | sign-off run |
@@ -84,9 +72,9 @@ The table gives release 1.1.1 (runs 22 to 22c, above) beside release 1.1 (run 19
 | crossing skew at SS | 80 ps | 58.1 ps | 65.3 ps | `make clocks` |
 | register clock-pin slew, TT | 60 ps | 53.7 ps | 57.5 ps | sign-off run |
 | static IR drop VDD, VSS | 3% | 1.44%, 1.56% | 1.52%, 2.02% | sign-off run |
-| detailed route | 0 violations | 0 (7 passes, 46.2 min on 8 threads); ECO passes: first 4 passes (493, 43, 27, 0), second 4 passes (26, 15, 15, 0) | 0 (7 passes, 45.8 min; ECO 4 passes) | flow logs |
-| DRC, LVS | 0 | 0 on the 80 windows of the sign-off run, pass; V1.S.2 cleared at the five gates the ECO moved (`scripts/drc_clip.py`) | 0, pass | sign-off run |
-| `make signoff` | for information | not measured in one invocation: the steps of runs 22 to 22c add up to about 200 min (flow to GDS 104.2, first ECO pass 37.0, second 36.0, views 2.7, sign-off run 12.1 on 12 cores, own checks 3.8) | 139.2 min | `make stage-times`, `runs/22_outline.rst` |
+| detailed route | 0 violations | 0 (7 passes, 41.0 min on 8 threads); ECO passes: first 4 passes (493, 43, 27, 0), second 4 passes (26, 15, 15, 0) | 0 (7 passes, 45.8 min; ECO 4 passes) | flow logs |
+| DRC, LVS | 0 | 0 on the 80 windows of the sign-off run, pass; no V1.S.2 at the five gates the ECO moved (`scripts/drc_clip.py`, 6 um clips) | 0, pass | sign-off run |
+| `make signoff` | for information | 163.5 min on 8 threads (flow to GDS 77.0, first ECO pass 32.2, second 34.8, views 2.9, sign-off run 11.2, own checks 5.4) | 139.2 min | `make stage-times`, `runs/23_signoff.rst` |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 484 s, passed (f58afc2, the release commit's documents); 761 s at dfb9f10 with run 22c's second ECO pass sharing the machine | 700 s at 764a50b | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
@@ -95,7 +83,8 @@ Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full
 and power split in `runs/14_power_split.rst`, release 1.1's trial tree in `runs/15_clock_power.rst`, release 1.1's
 first build and its ECO in `runs/16_release11_build.rst`, release 1.1's build and release run in
 `runs/19_release.rst`, release 1.2's ECO trials and build in `runs/20_sat_eco.rst` and
-`runs/21_release12_build.rst`, and release 1.1.1's build on the frozen outline in `runs/22_outline.rst`.
+`runs/21_release12_build.rst`, release 1.1.1's first builds on the frozen outline in `runs/22_outline.rst`, and
+its sign-off build in `runs/23_signoff.rst`.
 
 ## Tools
 
@@ -119,7 +108,7 @@ picture. `.ci/run` installs pytest and xvfb.
 | `make power-split` | the sign-off run's per-instance power split into groups (clock tree by level, gates, registers, SRAMs, leakage by Vt) |
 | `make latency-table` | the cascade latency at every ACTIVE_S with STAGES = 2, 3 and 4 on the RTL (about four minutes, not in CI) |
 | `make picture-routed` | the routed layout picture without fill (cells, SRAMs, routing and straps on M5 to M7) |
-| `make picture-tree` | the core_clk tree picture, its buffers, inverters and gates coloured by level (`runs/22_tree.png` for release 1.1.1) |
+| `make picture-tree` | the core_clk tree picture, its buffers, inverters and gates coloured by level (`runs/23_tree.png` for release 1.1.1) |
 | `make check-floorplan-outline-fails` | the floorplan check on a copy of the placed design with release 1.1's wider die: the ratio must pass and the outline fail (part of `make ci`) |
 | `make check-floorplan`, `make fanout`, `make vt`, `make utilisation`, `make xprop`, `make scan-shift` | the project's own checks on the latest database |
 | `signoff run signoff/wse_engine.toml` | the full sign-off run |
@@ -145,5 +134,5 @@ Release 1.2's targets (`make eco-sat-src`, `sat-function`, `eco-sat-synth`, `eco
 | `signoff/` | the sign-off configuration of the block (`wse_engine.toml`), release 1.2's deferred one (`wse_engine_sat.toml`), the specification's locked limits and the pending rows |
 | `eco/` | release 1.2's deferred patches, ECO scripts and fault patches (`eco/sat_status/`, run at b2f8f0e), and the review scripts of a routed database (`eco/review/`) |
 | `doc/` | the specification, the interface document, the integration notes and the design review |
-| `views/` | the committed hand-off views (LEF, Liberty at SS and FF), copied from `make views` of run 22c (release 1.1.1) |
+| `views/` | the committed hand-off views (LEF, Liberty at SS and FF), equal to the ones `make views` wrote in run 23 (release 1.1.1; sign-off check `rebuilt`) |
 | `runs/` | the table of runs and a record of each run that decided something |
