@@ -85,3 +85,8 @@ V1 corners
 clips around the five clock gates that the first ECO pass moved ((107.172, 63.522), (36.072, 81.720), (107.892,
 78.642), (192.672, 47.862) and (193.140, 88.902) um): PASS at all five. The rest of the die is judged only in the 80
 windows of the sign-off DRC.
+
+CI
+==
+
+``.ci/run`` in a clean clone of eed3d5b (this record committed) with an empty HOME: passed in 577 s.

@@ -75,7 +75,7 @@ die). Rows that depend on the RTL only are the same for both.
 | detailed route | 0 violations | 0 (7 passes, 41.0 min on 8 threads); ECO passes: first 4 passes (493, 43, 27, 0), second 4 passes (26, 15, 15, 0) | 0 (7 passes, 45.8 min; ECO 4 passes) | flow logs |
 | DRC, LVS | 0 | 0 on the 80 windows of the sign-off run, pass; no V1.S.2 at the five gates the ECO moved (`scripts/drc_clip.py`, 6 um clips) | 0, pass | sign-off run |
 | `make signoff` | for information | 163.5 min on 8 threads (flow to GDS 77.0, first ECO pass 32.2, second 34.8, views 2.9, sign-off run 11.2, own checks 5.4) | 139.2 min | `make stage-times`, `runs/23_signoff.rst` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 484 s, passed (f58afc2, the release commit's documents); 761 s at dfb9f10 with run 22c's second ECO pass sharing the machine | 700 s at 764a50b | `.ci/run` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 577 s, passed (eed3d5b, run 23's record committed) | 700 s at 764a50b | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
 `runs/09_power_grid.rst`, the hold classes in `runs/10_hold_volume.rst`, run 12's slow detailed route in
