@@ -798,7 +798,9 @@ Current
 -------
 
 The bench workload draws 88.1 mW at TT (release 1.1, run 19; run 16e gave the same),
-41.6 mW of it in the six SRAMs and 46.5 mW in the logic. Each rail carries
+41.6 mW of it in the six SRAMs and 46.5 mW in the logic; release 1.1.1 draws
+88.63 mW (run 23), with the same 41.6 mW in the SRAMs. The currents below are
+those of release 1.1. Each rail carries
 126 mA, which is 2.6 µA/µm² over the logic and 6.4 µA/µm² over the SRAMs. A VSS
 point carries 15.7 mA on average. The ones at (50, 100) and (200, 100) µm carry
 about 21.4 and 21.8 mA, because their shares of the core (73 × 74 µm and
@@ -929,8 +931,9 @@ resistances and the workload's own activity at the same 88.1 mW, reads 2.02% on
 VSS (14.2 mV) and 1.52% on VDD (10.6 mV) on the routed database of run 16e, and
 the same percentages in release 1.1's sign-off run (run 19)
 (release 1.0, run 14: 1.84% and 1.47% at 99.9 mW). The grid therefore meets 3%
-on each rail, with 0.98% to spare on VSS. The sign-off figure on VSS rose while
-the current fell: its worst point is now beside an upper clock tree buffer
+on each rail. Release 1.1.1, on its own die and at 88.63 mW, reads 1.44% on
+VDD and 1.56% on VSS (run 23). In release 1.1 the sign-off figure on VSS rose
+while the current fell: its worst point was beside an upper clock tree buffer
 (``clkbuf_3_2_0_core_clk`` at 84.0, 110.2 µm), a local peak of one cell's
 current that this estimate does not model. Its cause was not traced further.
 
