@@ -14,6 +14,7 @@ model-test:
 unit-test:
 	$(MAKE) -C tests/sram_model all
 	$(MAKE) -C tests/stage test mutant
+	$(MAKE) -C tests/regs test
 
 test: model-test unit-test
 
