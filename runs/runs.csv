@@ -53,3 +53,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 22b,2026-12-23,ca68782 (ECO and later steps in run 22's build),signoff,25.7,0,-6.6,0,0,10560,54.6,"ECO with leaf split (3 leaves) and a V1-corner gate pushed one site: no V1 corner, clock-pin slew 53.7 ps; SIGNOFF FAIL 27 passed: one hold miss on a scan input under a split leaf (-6.6 ps SS, -1.5 ps FF), record"
 22c,2026-12-23,dfb9f10 (second ECO pass in run 22's build),signoff,25.7,0,10.0,0,0,10560,54.6,"second ECO pass: 5 hold buffers, 10 nets rerouted; signoff run --record at 82e8391 SIGNOFF PASS 30 passed; 88.63 mW; IR 1.44 / 1.56%; own checks passed; built in several invocations, so not the release build (run 23 is)"
 23,2026-12-24,1b77878 (clean make signoff),signoff,25.7,0,10.0,0,0,10560,54.6,"release 1.1.1 signed off: one make signoff in one invocation, 163.5 min, exit 0; detailed route 7 passes (19267 2087 1084 13 1 1 0), ECO passes (493 43 27 0) and (26 15 15 0); SIGNOFF PASS 30 passed inside make signoff (lock N/A in the clone); signoff run --release at 1b77878 on this build SIGNOFF PASS 31 passed; own checks passed; figures equal to run 22c"
+24,2026-12-24,ed0aa96 (clean make signoff),cts,,,,,,,,"stopped by hand after 60 min in the tree step (placement done at 28 min, tree step past 32 min against 11.0 in run 23): at that pace the recipe would not have ended within the session; no figure taken. The function checks and CI of ed0aa96 passed (runs/24_register_test.rst)"

@@ -23,6 +23,16 @@ clone; frozen, antenna and levels not applicable) and every own check passed. `s
 at the same commit on the same build gave **SIGNOFF PASS, 31 passed** (frozen, antenna and levels not
 applicable). Tag v1.1.1 is on 1b77878. The figures in this README are of run 23 unless a row says otherwise.
 
+Since 1b77878 no file that the flow reads has changed. ed0aa96 adds the register storage test (`tests/regs`, run
+24's record `runs/24_register_test.rst`): every bit of every writable register written at 1 and at 0, single bytes
+and random strobes, each write read back at `s_axil_rdata`. It runs in `make test` and as an extra bench of the
+sign-off run, and the sign-off fault `height_write_bit7` (TILE_HEIGHT bit 7 lost on a write) must make it fail;
+the locked top-level bench does not catch that fault. At ed0aa96 the sign-off function checks (lock, design,
+bench, coverage, mutants, faults) passed and CI passed. The full sign-off was **not** repeated at ed0aa96: run
+24, a `make signoff` of it, was stopped after 60 minutes: its tree step had passed 32 minutes against 11.0 in run
+23, so on this machine the recipe would not have ended within the session. Gatesim with the new bench on the
+netlists, and every check that needs a build, have not run at ed0aa96.
+
 Releases 1.0 (tag v1.0, 1ac2ef3) and 1.1 (tag v1.1, 764a50b) passed sign-off under limits that held the outline by
 its area alone. Their die, 242.352 x 151.470 um, is 0.864 um wider than the frozen outline, so it does not fit the
 top level's engine slot (read from their LEF; no sign-off run under the present limits). Release 1.1.1 replaces them.
@@ -75,7 +85,7 @@ die). Rows that depend on the RTL only are the same for both.
 | detailed route | 0 violations | 0 (7 passes, 41.0 min on 8 threads); ECO passes: first 4 passes (493, 43, 27, 0), second 4 passes (26, 15, 15, 0) | 0 (7 passes, 45.8 min; ECO 4 passes) | flow logs |
 | DRC, LVS | 0 | 0 on the 80 windows of the sign-off run, pass; no V1.S.2 at the five gates the ECO moved (`scripts/drc_clip.py`, 6 um clips) | 0, pass | sign-off run |
 | `make signoff` | for information | 163.5 min on 8 threads (flow to GDS 77.0, first ECO pass 32.2, second 34.8, views 2.9, sign-off run 11.2, own checks 5.4) | 139.2 min | `make stage-times`, `runs/23_signoff.rst` |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 577 s, passed (eed3d5b, run 23's record committed) | 700 s at 764a50b | `.ci/run` |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 min | 1,329 s (22 min, over the aim), passed (ed0aa96, with the register storage test, on the machine where run 24's tree step took over 2.9 times run 23's); 577 s at eed3d5b | 700 s at 764a50b | `.ci/run` |
 
 Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full_pass.rst`, the power grid in
 `runs/09_power_grid.rst`, the hold classes in `runs/10_hold_volume.rst`, run 12's slow detailed route in
@@ -83,8 +93,8 @@ Earlier runs are in `runs/`: the first full pass on RTL 47ff172 in `runs/06_full
 and power split in `runs/14_power_split.rst`, release 1.1's trial tree in `runs/15_clock_power.rst`, release 1.1's
 first build and its ECO in `runs/16_release11_build.rst`, release 1.1's build and release run in
 `runs/19_release.rst`, release 1.2's ECO trials and build in `runs/20_sat_eco.rst` and
-`runs/21_release12_build.rst`, release 1.1.1's first builds on the frozen outline in `runs/22_outline.rst`, and
-its sign-off build in `runs/23_signoff.rst`.
+`runs/21_release12_build.rst`, release 1.1.1's first builds on the frozen outline in `runs/22_outline.rst`,
+its sign-off build in `runs/23_signoff.rst`, and the register storage test in `runs/24_register_test.rst`.
 
 ## Tools
 
